@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and a second reading of the plan added cases S1 to S4. Each row gives the
+case that broke the plan, the fix that the plan and the specification now
+carry, and the test or run that covers it. Bench runs are named by their
+``+test`` argument (see the testbench section of the plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A router lowers the hop limit of a 4,096-byte SEND from 64 to 63.
+       With the IPv6 header authenticated as sent, the receiver's tag
+       differs and every routed packet fails.
+     - high
+     - The AAD is the header with the ICRC's variant fields set to ones
+       (traffic class, flow label, hop limit, UDP checksum, resv8a).
+     - model test ``test_variant_fields``; bench ``+test=variant``
+   * - R2
+     - A 1,001-byte SEND went out with PadCnt 0 and the ICRC at a byte
+       offset that is not a multiple of 4, which a receiver drops.
+     - high
+     - ``(-Lp) mod 4`` zero bytes follow the ciphertext, PadCnt gives
+       their number, and they count in the IPv6 and UDP lengths and the
+       ICRC but not in GCM.
+     - model tests of L mod 4; bench ``+test=lengths``
+   * - R3
+     - Requests on QP 7, 9 and 7 in consecutive cycles. The third read the
+       ESN before the first's write-back and reused PSNs and nonces.
+     - high
+     - The next lookup waits for the ESN write-back. There is no bypass.
+     - bench ``+test=aba`` and its no-reuse assertion
+   * - R4
+     - The ICRC was computed without the eight bytes of ones that stand in
+       for the LRH, and a model checked only against a plain CRC-32 agreed
+       with the wrong RTL.
+     - medium
+     - The running ICRC starts from the state after those bytes, and the
+       model computes it from the RoCEv2 definition.
+     - model test ``test_icrc_definition``
+   * - R5
+     - With payload packed behind 60 or 76 header bytes, 12 bytes of every
+       beat waited seven cycles for the next beat.
+     - high
+     - Ciphertext stays on beat boundaries. The last header beat has four
+       null bytes and a partial last ciphertext beat leaves at once.
+     - bench latency assertion in every run
+   * - R6
+     - A core reset with three blocks in the keystream FIFO. The FIFO's clock
+       gate was closed, so its pointers survived the reset.
+     - high
+     - Every clock gate is open while its domain is in reset, and the
+       minimum reset length covers the gate's latch.
+     - bench ``+test=resets``
+   * - R7
+     - A rekey by 16 single APB writes during traffic. A SEND in between used
+       the old key with the new ESN and repeated a nonce.
+     - high
+     - Rows are staged on the APB side and committed whole, and the core
+       writes all five tables at one address in one cycle.
+     - bench ``+test=rekey``
+   * - R8
+     - A zero-length SEND gave zero packets, and a WRITE whose payload had an
+       early ``pay_tlast`` shifted every later message by one beat.
+     - high
+     - A message is ``max(1, ceil(L / MTU))`` packets and its length decides
+       where it ends. Early and late ``pay_tlast`` set sticky errors.
+     - bench ``+test=tlast`` and ``+test=lengths``
+   * - R9
+     - ``rst_n`` falls just before an edge with ``req_valid`` and
+       ``req_ready`` high. The ready flop resets synchronously and the
+       request was taken and lost.
+     - medium
+     - Every ready output is ANDed with its domain's asynchronously asserted
+       reset.
+     - bench ``+test=resets`` (reset at every phase of a transfer)
+   * - R10
+     - The locked cell ceiling of 104,000 lets synthesis hold 156,000 cells.
+     - medium
+     - None. The ceiling stays, and the size is held by the sizing rule of
+       R11 and reported as placed cells.
+     - cell counts per unit in the runs table
+   * - R11
+     - Choosing the round units by the nearest cell count picked one unit,
+       which carries half of a slice's share of the port.
+     - high
+     - ``ROUND_UNITS`` is 2 or 3, whichever places nearer 52,000 cells.
+     - trial synthesis record in the runs folder; workload throughput
+   * - R12
+     - The flop allowance of 80 ps held only for SLVT flops.
+     - medium
+     - LVT is named first, so flops and clock buffers are LVT. The budget
+       is 105 to 120 ps for the flop.
+     - SLVT share and placed timing at SS in the runs folder
+   * - S1
+     - An RDMA WRITE needs a 32-bit R_Key in its RETH and nothing supplied
+       one, so a responder would refuse every WRITE.
+     - high
+     - The request carries the R_Key. The block generates the IPv6 payload
+       length and next header, the UDP length and checksum, which frees the
+       bits.
+     - model segmentation tests; bench ``+test=lengths`` (WRITE packets)
+   * - S2
+     - A commit of a new row for QP 5 lands between a lookup's ESN read and
+       its write-back, which then replaces the committed ESN 0 with 103.
+     - high
+     - The lookup and its write-back are one operation, and a commit waits
+       until it is done.
+     - bench ``+test=rekey``
+   * - S3
+     - An APB reset alone clears a toggle request, which the core then sees
+       as a new command and replays the last commit.
+     - high
+     - The command crossing is a level handshake. The core acts only on a
+       request that it has seen low since its reset, and reset drives the
+       request to its idle level.
+     - bench ``+test=resets`` (APB reset in each cycle of a command)
+   * - S4
+     - Packet B's first payload beat is taken right after A's last, while
+       egress still owes A's tag and ICRC and B's headers, so B's ciphertext
+       leaves about 14 cycles later.
+     - high
+     - The first payload beat of a packet is taken only once its header
+       beats have been sent. The keystream FIFO covers the wait.
+     - bench latency assertion; workload throughput

@@ -1,0 +1,219 @@
+Sopot-TSE plan
+==============
+
+Sopot-TSE is the transmit segmenter of an encrypted RoCEv2 NIC. It takes
+SEND and RDMA WRITE work requests, cuts each message into packets of the
+queue pair's path MTU, encrypts each packet's payload with AES-256-GCM and
+sends it with its headers, tag and ICRC. It is one flat hard macro,
+``sopot_tse``, in ASAP7 with a core clock of 941 ps (1.0625 GHz) and five
+SRAM macros. The NIC carries twelve slices behind its 200 Gb/s port, so each
+slice must carry 16.7 Gb/s, or one 4,096-byte packet in at most 2,089 cycles.
+What the ports and registers do is specified in the interface document; this
+page is the design behind it.
+
+Data flow
+---------
+
+A request is registered at the north edge and its queue pair reads all five
+tables in one cycle. Intake computes the packet count
+``N = max(1, ceil(L / MTU))``, writes ``ESN + N`` back and hands the message to
+the segmenter. The next lookup waits for that write-back, about five cycles a
+message, so no ESN is ever handed out twice whatever the order of queue
+pairs.
+
+The segmenter issues packets in order. For each one it allocates a context
+entry, builds the 60- or 76-byte header and hands out three descriptors: the
+keystream scheduler gets the key, the entry and the block count, GHASH gets
+the entry and the hash subkey, and the cipher stage gets the entry and the
+payload beat count.
+
+The keystream scheduler issues one 128-bit counter block at a time to the
+next round unit. The first block of a packet is J0 (salt, ESN, then 32'd1),
+whose result is the tag mask. Payload blocks use 32'd2 upward. Each round
+unit runs one AES round per cycle and takes a new block every 14 cycles, and
+it expands the key on the fly, so consecutive blocks can belong to different
+keys without a bubble.
+
+Payload beats enter at the west edge. The cipher stage XORs each beat with
+the head of the keystream FIFO and passes the ciphertext to egress and to the
+GHASH FIFO. It takes a beat only when keystream, egress space and GHASH space
+are all there, and takes a packet's first beat only once egress has sent that
+packet's headers. Every ciphertext byte then leaves at most five cycles after
+its payload beat was taken.
+
+GHASH multiplies by H one 32-bit digit per cycle, four cycles a block, over
+the AAD blocks, the ciphertext blocks and the length block, with no idle
+cycle at a block or packet boundary. Egress sends the header beats, the
+ciphertext, the tag (the final GHASH value XOR the tag mask) and the ICRC,
+then frees the context entry.
+
+Cycle budget
+------------
+
+A 4,096-byte packet needs 257 AES blocks (J0 and 256 payload blocks). With
+``ROUND_UNITS`` units of 14 cycles a block it takes
+``257 * 14 / ROUND_UNITS`` cycles, which is 1,799 with two units against the
+target of ``3,600 / ROUND_UNITS`` = 1,800. That leaves one cycle a packet, so
+no round unit may ever wait for a key, an issue slot or FIFO space in steady
+state. GHASH needs 5 + 256 + 1 = 262 blocks, or 1,048 cycles, for the same
+packet with a RETH, so it is 58% busy with two units and 87% with three.
+
+============= ============== ============ =================
+Round units   Cycles/packet  Gb/s/slice   Share of 16.7
+============= ============== ============ =================
+1             3,598          10.3         too slow
+2             1,799          20.7         1.24
+3             1,200          31.0         1.86
+============= ============== ============ =================
+
+Units
+-----
+
+======================= ================================================= ============
+Module                  Function                                          Planned cells
+======================= ================================================= ============
+``tse_req_intake``      request skid, table lookup, ESN write-back         2,500
+``tse_segmenter``       packets, context allocation, header store          4,000
+``tse_keystream``       counter issue, keystream and tag-mask FIFOs        3,000
+``tse_aes_round``       AES-256 round unit with key expansion (each)       9,000
+``tse_cipher``          payload skid, XOR, message framing                 1,500
+``tse_ghash``           digit-serial GHASH and its input FIFO              10,000
+``tse_ctx_file``        four packet contexts, four read and three write    5,000
+``tse_egress``          output framing, tag and ICRC (``tse_icrc``)        3,500
+``tse_apb_regs``        APB slave, staging, command handshake              3,500
+``tse_qp_tables``       tables, commit, crossing, error bits
+wrappers                SRAMs, clock gates, synchronizers                  1,100
+======================= ================================================= ============
+
+The measured counts per unit are in the runs table.
+
+Packet context file
+-------------------
+
+Four entries, one per packet in flight, each holding the counter block
+(128 bits), the running GHASH value (128), the running ICRC (32) and the byte
+counts (AAD length, payload length, bytes sent). Every port owns fixed fields,
+so a field's write mux has only the ports that write it.
+
+====== ============================================= ==========================================
+Port   Owner                                         Fields
+====== ============================================= ==========================================
+W0     segmenter (allocation) and egress             all at allocation, then ICRC and bytes sent
+W1     keystream scheduler                           counter block
+W2     GHASH                                         running GHASH
+R0     cipher stage                                  byte counts
+R1     keystream scheduler                           counter block
+R2     GHASH                                         running GHASH, byte counts
+R3     egress                                        running GHASH, ICRC, byte counts
+====== ============================================= ==========================================
+
+Reads are combinational AND-OR gates of the four entries under a one-hot
+select that comes straight from a register in the reading unit, so a write is
+seen on every port in the next cycle with no bypass and no timing exception.
+Allocation and egress share W0, and egress wins a clash while allocation
+waits a cycle. An entry is allocated only when free and freed after its last
+egress beat, so two ports never write one field of one entry in the same
+cycle, which an assertion in the context file checks.
+
+The GHASH step is the loop that sets the clock: the entry's GHASH register,
+the R2 read gate, the 32-by-128 digit product with its reduction, and the W2
+write mux, every cycle. We use Horner's rule from the highest-degree digit.
+The partial product stays in the entry's GHASH field, the operand
+``A = Y xor X`` is held in a local register after its first digit, and the
+first digit is taken straight from the read.
+
+Memories
+--------
+
+============== =============== ================================
+Instance       Macro           Contents
+============== =============== ================================
+u_key_lo_sram  fakeram_256x128 key bits 127:0
+u_key_hi_sram  fakeram_256x128 key bits 255:128
+u_hkey_sram    fakeram_256x128 hash subkey H = AES(K, 0)
+u_esn_sram     fakeram_256x64  extended sequence number
+u_qpcfg_sram   fakeram_256x64  salt, destination QP, MTU code
+============== =============== ================================
+
+Each macro is single-ported and clocked by ``clk`` behind a wrapper that
+registers its inputs and its read data, so a read takes three cycles. The
+Liberty views of the macros are typical only (a clock-to-output of 218 ps),
+so every figure that rests on them is an estimate and carries a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ============================= ===========================================
+Clock    Port     Period                        Domain
+======== ======== ============================= ===========================================
+``clk``  ``clk``  941 ps (10 ns in shift)       everything but the APB slave
+``pclk`` ``pclk`` 5 ns (10 ns in shift)         APB slave and its half of the crossings
+======== ======== ============================= ===========================================
+
+The two clocks are asynchronous. Commands cross from ``pclk`` to ``clk`` as a
+request level through a two-flop synchronizer, with the staging registers
+held stable while the request is up (a qualified crossing), and the
+acknowledge, the core's error bits and the core's reset state come back
+through two-flop synchronizers. Both resets are asserted asynchronously and
+released through ``tse_reset_sync``. Other flops use synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset. Every ready
+output is ANDed with its domain's reset, and every clock gate is forced open
+while its domain is in reset.
+
+The modes are ``func`` and ``shift``. Shift runs both clock pins at 100 MHz
+with ``scan_en`` high and ``test_mode`` high, which bypasses the reset
+synchronizers. There are eight chains of balanced length, with a lockup latch
+where a chain passes from ``pclk`` flops to ``clk`` flops. Clock gates are
+the kit's ICG cells behind ``tse_clock_gate``, one per round unit, one for
+GHASH and one for the keystream FIFO, with SE tied to ``scan_en``.
+
+Floorplan
+---------
+
+The outline comes from the first synthesis: at a starting utilization of 53%
+(standard cells and SRAMs with their 2 um halos over the core area) and an
+aspect ratio of 1.25:1 with the long side east-west. The SRAMs stand in one
+row against the south edge, near the APB pins that load them. The two 256x64
+macros stack in one column, so the row is four columns 84 um tall. The pins of
+each macro are on one side edge on M4, so the macros stay R0 or MY with each
+pin edge facing a channel of about 8 um that holds its wrapper's registers.
+
+The logic follows the data from west to east above the SRAM row: payload
+input and cipher stage at the west edge, then the keystream FIFO and round
+units, then GHASH with the context file, then egress at the east edge.
+Request intake and the segmenter run along the north edge, where the 514
+request pins are spread. Payload pins are on the west edge and egress pins on
+the east edge, both above the SRAM row. APB, clocks, resets and scan pins are
+on the south edge.
+
+The clock enters at the middle of the south edge. The tree uses LVT buffers
+and upper-layer wiring on its trunk, aiming at 300 ps of insertion at SS, so
+that 50 ps of the 350 ps cap is left for routing. The grid has M1 and M2
+rails, M5 and M6 straps that reach the SRAMs' M4 supply stripes, and the main
+mesh on M8 and M9, whose straps are the block's supply pins. Signals stay on
+M1 to M7.
+
+Timing budget at SS
+-------------------
+
+============================================ ==========
+Item                                         ps
+============================================ ==========
+period                                       941
+setup uncertainty                            30
+5% late derate on the data path              about 45
+LVT scan flop clock-to-output and setup      105 to 120
+logic and wire                               about 750
+============================================ ==========
+
+The GHASH digit step and the AES round are each expected at 500 to 650 ps
+before routing. Placed timing at SS, with scan flops, clock gates, OCV and
+uncertainty, must come within 5% of the period (-47 ps) before routing
+starts, and long paths are cut in the RTL until it does. SLVT cells are used
+only where timing needs them and are held under 25% of the cells.
+
+Port budgets count from the mean clock arrival at the port registers: 380 ps
+for requests, 420 ps for payload, 500 ps for egress and 2.5 ns for APB, both
+for inputs and for outputs. Every data port is registered at the boundary and
+every ready is driven by a flop through a skid buffer, so no logic stands
+outside the first and last register.

@@ -1,0 +1,41 @@
+"""Python reference model of Sopot-TSE."""
+
+from .tse_model import (
+    REQUEST_FIELDS,
+    QpRow,
+    aad_of_header,
+    aes256_encrypt_block,
+    gcm_encrypt,
+    ghash,
+    hash_subkey,
+    header_length,
+    icrc,
+    message_packets,
+    mtu_bytes,
+    pack_request,
+    packet_beats,
+    packet_header,
+    payload_beats,
+    split_payload,
+    unpack_request,
+)
+
+__all__ = [
+    "REQUEST_FIELDS",
+    "QpRow",
+    "aad_of_header",
+    "aes256_encrypt_block",
+    "gcm_encrypt",
+    "ghash",
+    "hash_subkey",
+    "header_length",
+    "icrc",
+    "message_packets",
+    "mtu_bytes",
+    "pack_request",
+    "packet_beats",
+    "packet_header",
+    "payload_beats",
+    "split_payload",
+    "unpack_request",
+]
