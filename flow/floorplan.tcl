@@ -1,0 +1,131 @@
+# Floorplan: die, SRAM row, pins, taps and power grid
+source [file join [file dirname [info script]] lib.tcl]
+
+# Netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_corners
+read_verilog [stage_path 1_synth v]
+link_design $design_top
+set block [ord::get_db_block]
+
+# Core size
+# The core holds the cells and the SRAMs with their halos at the starting
+# utilization, in a 1.25:1 rectangle with the long side east-west.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "cells %.0f um2, SRAMs with halos %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAM row
+# Four columns stand against the south edge of the core, centred under the
+# round units and GHASH: the three 256x128 macros, then the two 256x64 stacked.
+# Every macro is unrotated with its pins on the west edge, which faces a
+# channel for its wrapper's registers.
+set channel 8.0
+set macros [find_macros]
+proc macro_named {macros pattern} {
+    set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] $pattern]
+    if {[llength $found] != 1} {
+        error "expected one macro matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+set columns [list \
+    [list [macro_named $macros *u_key_lo_sram*]] \
+    [list [macro_named $macros *u_key_hi_sram*]] \
+    [list [macro_named $macros *u_hkey_sram*]] \
+    [list [macro_named $macros *u_esn_sram*] [macro_named $macros *u_qpcfg_sram*]]]
+set column_width [ord::dbu_to_microns [[[$block findInst [lindex $columns 0 0]] getMaster] getWidth]]
+set column_pitch [expr {$column_width + 2 * $macro_halo + $channel}]
+set row_width [expr {[llength $columns] * $column_pitch}]
+set x [expr {$core_margin + ($core_width - $row_width) / 2 + $macro_halo + $channel}]
+foreach column $columns {
+    set y $core_margin
+    foreach name $column {
+        set x_site [expr {$core_margin + $site_width * round(($x - $core_margin) / $site_width)}]
+        place_macro -macro_name $name -location [list $x_site $y] -orientation R0
+        set y [expr {$y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]}]
+    }
+    set x [expr {$x + $column_pitch}]
+}
+check_macros
+
+# The global placer ignores halos, so each is covered by a hard blockage
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+foreach inst [find_macros] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# Rows and taps
+# Rows stop one halo short of each macro, and every row end gets a tap.
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+place_io
+
+# Power grid
+# M1 and M2 rails, sparse M5 and M6 straps that also cross the SRAMs' M4
+# stripes, and the main mesh on M8 and M9, whose straps are the block's pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The M6 to M7 cuts and the M8 to M9 cuts are spread wider than pdngen's
+# default arrays, which break the kit's via spacing rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+set_parasitic_estimates
+check_supply_connections
+
+# Utilization over the core, SRAMs with their halos
+set core [$block getCoreArea]
+set core_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
+
+write_stage 2_floorplan
+write_def [stage_path 2_floorplan def]

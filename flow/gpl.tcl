@@ -1,0 +1,23 @@
+# Global placement, pins by placement, scan chains by location
+source [file join [file dirname [info script]] lib.tcl]
+load_stage 3_scan
+set_parasitic_estimates
+read_constraints func
+set_repair_dont_use
+
+# Chains and pins follow a first placement of the cells
+global_placement -skip_io -density $place_density
+source $flow_dir/stitch.tcl
+check_constraints 4_gpl
+place_io
+
+# The timing-driven passes only weight nets here, because the resizer changes
+# they would keep are slow at this size and the place stage repairs anyway.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+check_macros
+check_supply_connections 0
+estimate_parasitics -placement
+report_stage 4_gpl
+write_stage 4_gpl
+write_def [stage_path 4_gpl def]
