@@ -99,3 +99,25 @@ test-flow-scripts:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Model, bench and sign-off
+SIGNOFF_CONFIG := signoff/sopot_tse.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test-model vectors signoff-function signoff-early ci
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The bench vectors are generated from the model and committed with it
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(BUILD)/4_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: model, bench and flow through global placement
+ci: test-model test-flow-scripts signoff-function gpl floorplan-check signoff-early

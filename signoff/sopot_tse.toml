@@ -2,10 +2,14 @@ include = "signoff/sopot_tse.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final stage of the flow; -D stage=5_place judges an earlier database
+[vars]
+stage = "8_finish"
+
 [files]
 synth = "build/sopot_tse/1_synth.v"
-odb = "build/sopot_tse/6_final.odb"
-gds = "build/sopot_tse/6_final.gds"
+odb = "build/sopot_tse/$stage.odb"
+gds = "build/sopot_tse/$stage.gds"
 
 # Modes
 [[mode]]
@@ -34,3 +38,71 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 
 [power]
 mode = "func"
+
+# Scan ports
+# Every chain shifts into and out of the block at the scan clock; in function
+# the chain ends are timed with half a core period outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "pay_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cmd_req_q", "u_qp_tables.cmd_ack_q", "u_qp_tables.error_flags_q"]
+reason = "command request, acknowledge and sticky error levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.*"]
+reason = "the core's reset state, seen by the APB side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.stage_*", "u_apb_regs.cmd_commit_q", "u_apb_regs.cmd_clear_q"]
+reason = "staging registers and command bits are held from the COMMAND write until the acknowledge, and the core reads them only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets stay still while the chains shift"
