@@ -59,7 +59,7 @@ carry, and the test or run that covers it. Bench runs are named by their
      - high
      - Every clock gate is open while its domain is in reset, and the
        minimum reset length covers the gate's latch.
-     - bench ``+test=resets``
+     - bench ``+test=resets +reset=core`` and ``+reset=both``
    * - R7
      - A rekey by 16 single APB writes during traffic. A SEND in between used
        the old key with the new ESN and repeated a nonce.
@@ -81,7 +81,7 @@ carry, and the test or run that covers it. Bench runs are named by their
      - medium
      - Every ready output is ANDed with its domain's asynchronously asserted
        reset.
-     - bench ``+test=resets`` (reset at every phase of a transfer)
+     - bench ``+test=resets`` with ``+reset=core``, ``apb`` and ``both`` (reset at every phase of a transfer)
    * - R10
      - The locked cell ceiling of 104,000 lets synthesis hold 156,000 cells.
      - medium
@@ -122,7 +122,7 @@ carry, and the test or run that covers it. Bench runs are named by their
      - The command crossing is a level handshake. The core acts only on a
        request that it has seen low since its reset, and reset drives the
        request to its idle level.
-     - bench ``+test=resets`` (APB reset in each cycle of a command)
+     - bench ``+test=resets +reset=command`` (APB reset in each cycle of a command)
    * - S4
      - Packet B's first payload beat is taken right after A's last, while
        egress still owes A's tag and ICRC and B's headers, so B's ciphertext

@@ -197,8 +197,9 @@ one. A zero-length message has no beats. ``pay_tkeep`` is not used, and bytes
 past L in the last beat are ignored.
 
 The request length decides where a message ends. A ``pay_tlast`` before the
-last expected beat ends the stream early, the missing bytes are sent as zeros
-and ``ERROR.EARLY_TLAST`` is set. If the expected last beat has no
+last expected beat ends the stream early, the missing bytes are taken as
+zero plaintext (so they leave encrypted like any other payload byte) and
+``ERROR.EARLY_TLAST`` is set. If the expected last beat has no
 ``pay_tlast``, the beats that follow up to and including the next
 ``pay_tlast`` are dropped, and ``ERROR.LATE_TLAST`` is set. In both cases the
 next message starts with the beat after that ``pay_tlast``.
@@ -208,15 +209,17 @@ APB registers
 
 The APB slave answers in the access phase with no wait state
 (``apb_pready`` high). Registers are 32 bits at word addresses, and byte
-strobes are not supported. An access to an unmapped address, a write to a
+strobes are not supported. An access to an unmapped or unaligned address, a write to a
 read-only register, and any write to a staging register or ``COMMAND`` while
-``STATUS.BUSY`` is set get ``apb_pslverr`` and change nothing.
+``STATUS.BUSY`` is set get ``apb_pslverr`` and change nothing. A ``COMMAND``
+write with neither bit set does nothing and gets no error. Reserved register
+bits read as zero.
 
 ======= =========== ====== ===================================================
 Offset  Name        Access Content
 ======= =========== ====== ===================================================
 0x000   ``ID``      RO     0x54534501
-0x004   ``STATUS``  RO     bit 0 BUSY, bit 1 CORE_RESET
+0x004   ``STATUS``  RO     bit 0 BUSY, bit 1 CORE_RESET (core in reset)
 0x008   ``ERROR``   RW1C   sticky errors, below
 0x010   ``ROW_QP``  RW     bits 7:0, the queue pair that a commit writes
 0x014   ``ROW_MASK`` RW    bits 4:0, which tables a commit writes, below
@@ -273,6 +276,10 @@ traffic is one commit with the mask 0x1F, with a fresh ESN and salt.
 Command handshake
 ~~~~~~~~~~~~~~~~~
 
+A ``COMMAND`` written while the core is in reset, or in the first few ``pclk``
+cycles after its reset ends, sets ``ERROR.ABORTED``. The command may then have
+been carried out whole or not at all.
+
 ``COMMAND`` raises a request level that crosses to the core through a
 two-flop synchronizer. The core carries out the command once and raises an
 acknowledge level, which crosses back. The APB side then drops its request,
@@ -324,7 +331,7 @@ Reset                        Effect
                              is then either wholly written or not at all. The payload
                              stream starts afresh: the first beat after the reset belongs
                              to the first message taken after it.
-``presetn`` alone            Resets ``ROW_QP``-independent APB state: ``ERROR.ABORTED``,
+``presetn`` alone            Resets the APB slave's own state: ``ERROR.ABORTED``,
                              the request level and the read data. Staging registers keep
                              their values. A command in flight is carried out whole or not
                              at all, and ``BUSY`` stays set until the handshake is idle.
@@ -333,8 +340,12 @@ both                         Both of the above. The tables keep their rows.
 ============================ ============================================================
 
 The first transfer on each port may come in the first cycle after its reset
-is released, as seen through the synchronizer (``req_ready`` and
-``apb_pready`` rise then).
+is released, as seen through the synchronizer: ``req_ready`` and
+``pay_tready`` rise within eight ``clk`` cycles of ``rst_n`` rising, and
+``apb_pready`` answers a transfer within eight ``pclk`` cycles of ``presetn``
+rising. An APB transfer whose setup phase fell inside the APB reset completes
+with ``apb_pslverr``. With both resets together and a command in flight,
+``ERROR.ABORTED`` may read either value afterwards.
 
 Test mode
 ---------

@@ -17,7 +17,7 @@ Data flow
 A request is registered at the north edge and its queue pair reads all five
 tables in one cycle. Intake computes the packet count
 ``N = max(1, ceil(L / MTU))``, writes ``ESN + N`` back and hands the message to
-the segmenter. The next lookup waits for that write-back, about five cycles a
+the segmenter. The next lookup waits for that write-back, six cycles a
 message, so no ESN is ever handed out twice whatever the order of queue
 pairs.
 

@@ -17,6 +17,9 @@ if {$place_repair_timing} {
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Repair buffers join the supply nets
+global_connect
 check_placement -verbose
 check_macros
 check_supply_connections

@@ -30,6 +30,9 @@ FILL_BEAT = 2
 TAG_BEAT = 3
 ICRC_BEAT = 4
 
+# Idle cycles before a payload beat, a 4-bit field of payload.hex
+MAX_GAP = 15
+
 # Switch value of the path on which a group has not switched
 NOT_SWITCHED = 0xFFFF
 
@@ -124,30 +127,37 @@ class Run:
         values.update(fields)
         return pack_request(qp, write, se, length, **values)
 
-    def stream(self, length, early=None, extra=0):
-        """Payload beats of one message, and the bytes that the block encrypts."""
+    def stream(self, length, early=None, extra=0, gaps=None):
+        """Payload beats of one message, and the bytes that the block encrypts.
+
+        gaps gives, for each of the extra beats, the idle cycles with pay_tready high that
+        the bench leaves before offering it.
+        """
         expected = -(-length // 16)
         raw = bytes(self.random.getrandbits(8) for _ in range(expected * 16))
+        if gaps is None:
+            gaps = [0] * extra
+        assert len(gaps) == extra and all(0 <= gap <= MAX_GAP for gap in gaps)
         beats = []
         if early is not None:
             assert 1 <= early < expected
             taken = early
             for index in range(early):
-                beats.append((raw[16 * index:16 * index + 16], index == early - 1, False))
+                beats.append((raw[16 * index:16 * index + 16], index == early - 1, False, 0))
             data = raw[:16 * early].ljust(length, b"\x00")
         else:
             taken = expected
             for index in range(expected):
                 last = index == expected - 1 and extra == 0
-                beats.append((raw[16 * index:16 * index + 16], last, False))
+                beats.append((raw[16 * index:16 * index + 16], last, False, 0))
             for index in range(extra):
                 tail = bytes(self.random.getrandbits(8) for _ in range(16))
-                beats.append((tail, index == extra - 1, True))
+                beats.append((tail, index == extra - 1, True, gaps[index]))
             data = raw[:length]
         return data, beats, taken
 
-    def message(self, qp, write, length, se=0, early=None, extra=0, paths=None, payload=None,
-                request=None, **fields):
+    def message(self, qp, write, length, se=0, early=None, extra=0, gaps=None, paths=None,
+                payload=None, request=None, **fields):
         """Adds one message and its expected packets. Returns the request, the payload and the slots.
 
         paths lists the alternatives as (group, switch, row, generation). Without it the
@@ -156,12 +166,12 @@ class Run:
         if request is None:
             request = self.request(qp, write, length, se, **fields)
         if payload is None:
-            data, beats, taken = self.stream(length, early, extra)
+            data, beats, taken = self.stream(length, early, extra, gaps)
         else:
             data, beats, taken = payload
         self.requests.append(request)
-        for chunk, last, dropped in beats:
-            self.payload.append((int.from_bytes(chunk, "little"), last, dropped))
+        for chunk, last, dropped, gap in beats:
+            self.payload.append((int.from_bytes(chunk, "little"), last, dropped, gap))
 
         if paths is None:
             paths = [(0, NOT_SWITCHED, self.table[qp], self.generation[qp])]
@@ -224,7 +234,8 @@ class Run:
         write_hex(folder / "rows.hex", self.rows, 144)
         write_hex(folder / "requests.hex", self.requests, 128)
         write_hex(folder / "payload.hex",
-                  [tdata | last << 128 | dropped << 129 for tdata, last, dropped in self.payload], 33)
+                  [tdata | last << 128 | dropped << 129 | gap << 130
+                   for tdata, last, dropped, gap in self.payload], 34)
         records = sorted(self.records, key=lambda record: record[0])
         write_hex(folder / "records.hex",
                   [slot | switch << 16 | group << 32 | generation << 40 | first << 64 | count << 96
@@ -306,6 +317,17 @@ def tlast():
     run.message(9, 0, 33, early=1)
     run.message(10, 1, 16, extra=1)
     run.message(9, 0, 20)
+
+    # Late pay_tlast with idle cycles before dropped beats, each followed by a normal message
+    run.segment()
+    run.message(10, 1, 100, extra=3, gaps=[1, 1, 1])
+    run.message(9, 0, 80)
+    run.segment()
+    run.message(9, 0, 260, extra=4, gaps=[3, 0, 2, 7])
+    run.message(10, 1, 47)
+    run.segment()
+    run.message(10, 0, 16, extra=1, gaps=[5])
+    run.message(9, 1, 33)
     return run
 
 
@@ -376,6 +398,41 @@ def rekey():
     message_on_40(260, False, False)
     run.message(41, 1, 33)
     run.message(42, 1, 0)
+
+    # CLEAR_ERRORS with QP 43's row still staged, then more traffic whose PSNs follow on
+    run.load(43, run.new_row(43, 2))
+    run.segment()
+    run.message(43, 1, 600, early=2)
+    run.message(43, 0, 100)
+    run.segment()
+    run.message(43, 1, 300)
+    run.message(43, 0, 0)
+
+    # QP 44 committed before traffic and CLEAR_ERRORS
+    run.load(44, run.new_row(44, 1))
+    run.segment()
+    run.message(44, 0, 200, extra=2)
+    run.message(43, 1, 64)
+    run.message(44, 1, 500)
+
+    # A new ESN for QP 43 committed right after CLEAR_ERRORS
+    row = copy.copy(run.table[43])
+    row.esn = run.random.getrandbits(48)
+    run.segment()
+    run.message(44, 0, 90, early=1)
+    run.message(43, 0, 40)
+    run.load(43, row, mask=0x08)
+    run.segment()
+    run.message(43, 1, 700)
+    run.message(44, 0, 300)
+
+    # Rekeys of QP 44 held back by a lookup for QP 43
+    for _ in range(3):
+        run.load(44, run.new_row(44, 1))
+        run.segment()
+        run.message(43, run.random.getrandbits(1), 64)
+        run.segment()
+        run.message(44, run.random.getrandbits(1), 100)
     return run
 
 

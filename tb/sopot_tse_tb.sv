@@ -129,7 +129,7 @@ module sopot_tse_tb;
   logic [31:0] layout [LAYOUT_WORDS];
   logic [575:0] row_words [MAX_ROWS];
   logic [511:0] request_words [MAX_REQUESTS];
-  logic [131:0] payload_words [MAX_PAYLOAD];
+  logic [135:0] payload_words [MAX_PAYLOAD];
   logic [127:0] record_words [MAX_RECORDS];
   logic [151:0] beat_words [MAX_BEATS];
 
@@ -166,6 +166,8 @@ module sopot_tse_tb;
   int payload_restart = -1;
   int payload_gap_percent = 0;
   int payload_gap_cycles = 0;
+  int payload_idle_beat = -1;
+  int payload_idle_left = 0;
   longint accepted_cycles [$];
 
   // Egress
@@ -379,6 +381,9 @@ module sopot_tse_tb;
   end
 
   // Payload driver. pay_tkeep carries noise, the block ignores it.
+  // A beat may ask for idle cycles before it. Only cycles with pay_tready high count, so that
+  // the block sees every one of them. pay_tlast is held high through those cycles, because
+  // the block must not take it while pay_tvalid is low.
 
   always @(posedge clk) begin
     if (pay_tvalid && pay_tready) begin
@@ -391,9 +396,17 @@ module sopot_tse_tb;
     if (!rst_n && payload_restart >= 0)
       payload_next = payload_restart;
 
+    if (payload_idle_beat != payload_next) begin
+      payload_idle_beat = payload_next;
+      payload_idle_left = int'(payload_words[payload_next][133:130]);
+    end else if (!pay_tvalid && pay_tready && payload_idle_left > 0) begin
+      payload_idle_left--;
+    end
+
     if (pay_tvalid && !pay_tready && rst_n) begin
       // hold the beat until it is taken
-    end else if (payload_next < payload_limit && draw(2, 100) >= payload_gap_percent) begin
+    end else if (payload_next < payload_limit && payload_idle_left == 0
+                 && draw(2, 100) >= payload_gap_percent) begin
       pay_tvalid <= 1'b1;
       pay_tdata <= payload_words[payload_next][127:0];
       pay_tlast <= payload_words[payload_next][128];
@@ -403,7 +416,7 @@ module sopot_tse_tb;
         payload_gap_cycles++;
       pay_tvalid <= 1'b0;
       pay_tdata <= {draw(2, 0), draw(2, 0), draw(2, 0), draw(2, 0)};
-      pay_tlast <= draw(2, 2) != 0;
+      pay_tlast <= draw(2, 2) != 0 || payload_idle_left > 0;
       pay_tkeep <= 16'(draw(2, 65536));
     end
   end
@@ -990,6 +1003,15 @@ module sopot_tse_tb;
     wait_error(EARLY_TLAST | LATE_TLAST);
     clear_errors();
     wait_error(32'h0);
+
+    // Late pay_tlast with idle cycles among the dropped beats
+    for (int segment = 3; segment < segment_count; segment++) begin
+      release_segment(segment);
+      wait_segment(segment, 10000);
+      wait_error(LATE_TLAST);
+      clear_errors();
+      wait_error(32'h0);
+    end
   endtask
 
   task automatic run_stalls();
@@ -1052,6 +1074,59 @@ module sopot_tse_tb;
       fail($sformatf("the rekey did not land during traffic (switch at slot %0d)", group_switch[group]));
     else
       $display("rekey landed at slot %0d", group_switch[group]);
+
+    // CLEAR_ERRORS alone, with the staging registers still holding a committed row
+    load_row(4, 1'b1);
+    release_segment(2);
+    wait_segment(2, 20000);
+    wait_error(EARLY_TLAST);
+    clear_errors();
+    wait_error(32'h0);
+    release_segment(3);
+    wait_segment(3, 20000);
+
+    // CLEAR_ERRORS after a commit of another queue pair
+    load_row(5, 1'b1);
+    release_segment(4);
+    wait_segment(4, 20000);
+    wait_error(LATE_TLAST);
+    clear_errors();
+    wait_error(32'h0);
+
+    // COMMIT straight after CLEAR_ERRORS
+    release_segment(5);
+    wait_segment(5, 20000);
+    wait_error(EARLY_TLAST);
+    clear_errors();
+    load_row(6, 1'b1);
+    wait_error(32'h0);
+    release_segment(6);
+    wait_segment(6, 20000);
+
+    // Commits held back by an open lookup
+    for (int step = 0; step < 3; step++)
+      commit_behind_lookup(7 + step, 7 + 2 * step, 0.5 + step);
+  endtask
+
+  // The segment's one request is released lead_cycles clk periods before the COMMAND write
+  // takes effect, so that its lookup opens just before the command reaches the core. The
+  // commit then waits for the ESN write-back and is carried out more than one pclk cycle after
+  // the write. The next segment checks that the row landed.
+  task automatic commit_behind_lookup(input int row, input int segment, input real lead_cycles);
+    wait_not_busy();
+    stage_row(row);
+    fork
+      apb_write(COMMAND_ADDR, COMMIT);
+      begin
+        @(posedge apb_penable);
+        #(PCLK_NS - APB_DRIVE_NS - lead_cycles * period_ns);
+        release_segment(segment);
+      end
+    join
+    wait_not_busy();
+    wait_segment(segment, 5000);
+    release_segment(segment + 1);
+    wait_segment(segment + 1, 5000);
   endtask
 
   task automatic run_aba();
