@@ -15,6 +15,10 @@ place_io
 # they would keep are slow at this size and the place stage repairs anyway.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# The global placer ignores the halo blockages, so legalize here to keep
+# the halos clear from this stage on.
+detailed_placement
+
 check_macros
 check_supply_connections 0
 estimate_parasitics -placement

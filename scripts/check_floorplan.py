@@ -221,14 +221,33 @@ def check_chains(design, failures, label):
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
     lengths = []
     seen = set()
+    def sinks(net):
+        # Repair may have buffered a chain net, so look through buffers and inverters
+        found = []
+        todo = [net]
+        visited = set()
+        while todo:
+            current = todo.pop(0)
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in design.nets[current]:
+                master = masters.get(inst, "")
+                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    todo.append(pins.get((inst, "Y")))
+                else:
+                    found.append((inst, pin, master))
+        return found
+
     for chain in range(CHAINS):
         net = pins.get(("PIN", "scan_in[%d]" % chain))
         flops = []
         last = None
+        ends = False
         while net is not None:
             step = None
-            for inst, pin in design.nets[net]:
-                master = masters.get(inst, "")
+            found = sinks(net)
+            for inst, pin, master in found:
                 if pin == "SI" and master.startswith("SDFH") and inst not in seen:
                     step = (inst, "QN")
                     flops.append(inst)
@@ -239,12 +258,9 @@ def check_chains(design, failures, label):
                 if step:
                     break
             if step is None:
+                ends = any(inst == "PIN" and pin.startswith("scan_out") for inst, pin, _ in found)
                 break
             net = pins.get(step)
-        out = design.nets[net] if net is not None else []
-        ends = any(inst == "PIN" and p.startswith("scan_out") for inst, p in out) or any(
-            p == "A" and any(i == "PIN" and q.startswith("scan_out") for i, q in design.nets[pins.get((inst, "Y"), -1)])
-            for inst, p in out if (inst, "Y") in pins)
         failures.check(len(flops) > 0 and ends, "%s: scan chain %d does not run from scan_in to scan_out" % (label, chain))
         failures.check(last is None or "sync_meta_q" not in last,
                        "%s: scan chain %d ends on a synchronizer first stage" % (label, chain))

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run of the flow. WNS and TNS are setup at SS with ideal clocks
+before the tree is built. Hold, overflow and DRC come with routing, which no
+run has reached yet.
+
+===== ========= ======== ======== ========= ====== ======== ====== ========= ========
+Run   Commit    Stage    WNS ps   TNS ns    Hold   Overflow DRC    Area um2  Cells
+===== ========= ======== ======== ========= ====== ======== ====== ========= ========
+T1    0decd08   gpl      -912.6   -1,554    n/a    n/a      n/a    16,241    81,505
+T2    (working) place    -18.8    -0.55     n/a    n/a      n/a    18,627    89,406
+===== ========= ======== ======== ========= ====== ======== ====== ========= ========
+
+T1 reads its WNS after ``repair_design`` on the global placement; its cell
+count and area are the synthesized netlist's. T2 ran on an uncommitted RTL
+state, as its record says.
+
+Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`.
