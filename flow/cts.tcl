@@ -19,7 +19,7 @@ foreach inst [find_macros] {
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable -dont_use_dummy_load
 
 set block [ord::get_db_block]
 dict for {name net} $sram_clocks {
@@ -49,6 +49,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 detailed_placement
+global_connect
 check_placement -verbose
 check_supply_connections
 check_constraints 6_cts

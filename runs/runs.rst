@@ -10,10 +10,12 @@ Run   Commit    Stage    WNS ps   TNS ns    Hold   Overflow DRC    Area um2  Cel
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 T1    0decd08   gpl      -912.6   -1,554    n/a    n/a      n/a    16,241    81,505
 T2    (working) place    -18.8    -0.55     n/a    n/a      n/a    18,627    89,406
+T2b   (working) cts      failed   n/a       -93.2  n/a      n/a    n/a       101,516
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
 count and area are the synthesized netlist's. T2 ran on an uncommitted RTL
 state, as its record says.
 
-Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`.
+Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
+:doc:`t2b_clock_tree_trial`.
