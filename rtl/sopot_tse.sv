@@ -43,20 +43,23 @@ module sopot_tse (
 
   // Resets
   logic core_rst_n;
+  logic port_rst_n;
   logic apb_rst_n;
 
   tse_reset_sync u_core_reset_sync (
     .clk       (clk),
     .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
 
   tse_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .arst_n    (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_rst_n),
+    .port_rst_n ()
   );
 
   // The chains are stitched by the flow, which replaces this tie.
@@ -169,6 +172,7 @@ module sopot_tse (
   tse_req_intake u_req_intake (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .port_rst_n         (port_rst_n),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
     .req_data           (req_data),
@@ -255,7 +259,7 @@ module sopot_tse (
   logic [8:0]   cipher_desc_beats;
   logic         cipher_desc_last;
   logic         header_slot;
-  logic [2:0]   header_index;
+  logic [9:0]   header_pick;
   logic [127:0] header_data;
   logic         header_release;
 
@@ -301,7 +305,7 @@ module sopot_tse (
     .cipher_desc_beats     (cipher_desc_beats),
     .cipher_desc_last      (cipher_desc_last),
     .header_slot           (header_slot),
-    .header_index          (header_index),
+    .header_pick           (header_pick),
     .header_data           (header_data),
     .header_release        (header_release)
   );
@@ -349,6 +353,7 @@ module sopot_tse (
   tse_cipher u_cipher (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .pay_tvalid        (pay_tvalid),
     .pay_tready        (pay_tready),
     .pay_tdata         (pay_tdata),
@@ -448,11 +453,12 @@ module sopot_tse (
   tse_egress u_egress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .entry_busy       (entry_busy),
     .free_valid       (free_valid),
     .free_sel         (free_sel),
     .header_slot      (header_slot),
-    .header_index     (header_index),
+    .header_pick      (header_pick),
     .header_data      (header_data),
     .header_release   (header_release),
     .ct_valid         (ct_valid),
@@ -467,7 +473,6 @@ module sopot_tse (
     .ghash_done_sel   (ghash_done_sel),
     .r3_sel           (r3_sel),
     .r3_ghash         (r3_ghash),
-    .r3_icrc          (r3_icrc),
     .r3_aad_len       (r3_aad_len),
     .r3_pay_len       (r3_pay_len),
     .r3_sent          (r3_sent),

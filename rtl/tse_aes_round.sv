@@ -1,5 +1,6 @@
 // AES-256 encryption unit with one round per clock and the key expanded on
-// the fly. The first round is computed from the start inputs in the accepting
+// the fly. The block arrives with the first round key already added
+// (start_state), and the first round is computed from it in the accepting
 // cycle, so the ciphertext is ready thirteen edges later and the next block
 // can be accepted while it is shown. Four S-boxes beside the sixteen of the
 // round derive each round key from the two before it, so every block may
@@ -10,7 +11,7 @@ module tse_aes_round (
   input  logic         start_valid,
   output logic         start_ready,
   input  logic [255:0] start_key,
-  input  logic [127:0] start_block,
+  input  logic [127:0] start_state,
   output logic         done_valid,
   output logic [127:0] done_block
 );
@@ -20,7 +21,10 @@ module tse_aes_round (
   logic         done_q;
   logic [3:0]   round_q;
   logic [127:0] state_q;
-  logic [255:0] key_q;
+  logic [127:0] key_q;
+  logic [15:0]  byte_busy_q;
+  logic [15:0]  key_busy_q;
+  logic [15:0]  byte_final_q;
 
   logic         start_fire;
   logic         last_round;
@@ -35,14 +39,41 @@ module tse_aes_round (
   assign start_fire = start_valid & start_ready;
   assign last_round = (round_q == 4'd14);
 
+  // Byte selects
+  // Every byte of the datapath takes its mux selects from its own copies of
+  // busy_q and of the last-round flag, one for the round input and one for
+  // the round key, to keep each select net small. Each busy copy holds
+  // itself, which stops synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_busy_q <= '0;
+      key_busy_q <= '0;
+      byte_final_q <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (start_fire) begin
+          byte_busy_q[i] <= 1'b1;
+          key_busy_q[i] <= 1'b1;
+        end else begin
+          if (byte_busy_q[i]) begin
+            byte_busy_q[i] <= ~last_round;
+          end
+          if (key_busy_q[i]) begin
+            key_busy_q[i] <= ~last_round;
+          end
+        end
+        byte_final_q[i] <= byte_busy_q[i] && (round_q == 4'd13);
+      end
+    end
+  end
+
   // Round input
   // The round input is selected by registers alone, so start_valid stays off
   // the round path, and while idle the state register takes a first round of
-  // the start inputs in every enabled cycle. ready_q is the inverse of busy_q
-  // in a flop of its own, and each of the two selects half of the input mux
-  // to keep the select fanout down.
-  assign round_in[127:64] = busy_q ? state_q[127:64] : (start_block[127:64] ^ start_key[255:192]);
-  assign round_in[63:0] = ready_q ? (start_block[63:0] ^ start_key[191:128]) : state_q[63:0];
+  // the start inputs in every enabled cycle.
+  for (genvar i = 0; i < 16; i++) begin : g_round_in
+    assign round_in[8*i +: 8] = byte_busy_q[i] ? state_q[8*i +: 8] : start_state[8*i +: 8];
+  end
 
   // SubBytes
   for (genvar i = 0; i < 16; i++) begin : g_round_sbox
@@ -87,66 +118,87 @@ module tse_aes_round (
   end
 
   // Key expansion
-  logic [31:0] last_word;
-  logic [31:0] sub_word_in;
-  logic [31:0] sub_word;
-  logic [7:0]  rcon;
-  logic [31:0] key_temp;
-  logic [31:0] key_word0;
-  logic [31:0] key_word1;
-  logic [31:0] key_word2;
-  logic [31:0] key_word3;
-
   // Even round keys rotate the last word and add the round constant, odd
-  // ones only substitute it.
-  assign last_word = key_q[31:0];
-  assign sub_word_in = round_q[0] ? last_word : {last_word[23:0], last_word[31:24]};
+  // ones only substitute it. We prepare both sides of the S-box step a cycle
+  // ahead: sub_in_q holds the S-box input word, already rotated, and
+  // prefix_q holds the XOR of the leading key words with the round constant,
+  // so that a round key word is one XOR past the S-boxes. In every idle cycle
+  // both follow start_key for round 2, the first one after acceptance.
+  logic [31:0]  sub_in_q;
+  logic [127:0] prefix_q;
+  logic [31:0]  sub_word;
+  logic [3:0]   round_next;
+  logic [7:0]   rcon_next;
+  logic [127:0] lead_next;
+  logic [31:0]  last_next;
 
   for (genvar i = 0; i < 4; i++) begin : g_key_sbox
     tse_aes_sbox u_sbox (
-      .in_byte  (sub_word_in[31-8*i -: 8]),
+      .in_byte  (sub_in_q[31-8*i -: 8]),
       .out_byte (sub_word[31-8*i -: 8])
     );
   end
 
+  assign round_next = busy_q ? round_q + 4'd1 : 4'd2;
+  assign lead_next = busy_q ? key_q[127:0] : start_key[255:128];
+
   always_comb begin
-    case (round_q)
-      4'd2: rcon = 8'h01;
-      4'd4: rcon = 8'h02;
-      4'd6: rcon = 8'h04;
-      4'd8: rcon = 8'h08;
-      4'd10: rcon = 8'h10;
-      4'd12: rcon = 8'h20;
-      4'd14: rcon = 8'h40;
-      default: rcon = 8'h00;
+    case (round_next)
+      4'd2: rcon_next = 8'h01;
+      4'd4: rcon_next = 8'h02;
+      4'd6: rcon_next = 8'h04;
+      4'd8: rcon_next = 8'h08;
+      4'd10: rcon_next = 8'h10;
+      4'd12: rcon_next = 8'h20;
+      4'd14: rcon_next = 8'h40;
+      default: rcon_next = 8'h00;
     endcase
   end
 
-  assign key_temp = sub_word ^ {rcon, 24'h000000};
-  assign key_word0 = key_q[255:224] ^ key_temp;
-  assign key_word1 = key_q[223:192] ^ key_q[255:224] ^ key_temp;
-  assign key_word2 = key_q[191:160] ^ key_q[223:192] ^ key_q[255:224] ^ key_temp;
-  assign key_word3 = key_q[159:128] ^ key_q[191:160] ^ key_q[223:192] ^ key_q[255:224] ^ key_temp;
-  assign next_key = {key_word0, key_word1, key_word2, key_word3};
-
-  // AddRoundKey
-  assign round_key = ready_q ? start_key[127:0] : next_key;
-
-  // Round state
   always_ff @(posedge clk) begin
-    if (busy_q && last_round) begin
-      state_q <= shift_rows ^ round_key;
+    prefix_q[127:96] <= lead_next[127:96] ^ {rcon_next, 24'h000000};
+    prefix_q[95:64] <= lead_next[127:96] ^ lead_next[95:64] ^ {rcon_next, 24'h000000};
+    prefix_q[63:32] <= lead_next[127:96] ^ lead_next[95:64] ^ lead_next[63:32] ^ {rcon_next, 24'h000000};
+    prefix_q[31:0] <= lead_next[127:96] ^ lead_next[95:64] ^ lead_next[63:32] ^ lead_next[31:0]
+                    ^ {rcon_next, 24'h000000};
+  end
+
+  assign last_next = busy_q ? next_key[31:0] : start_key[31:0];
+
+  always_ff @(posedge clk) begin
+    if (round_next[0]) begin
+      sub_in_q <= last_next;
     end else begin
-      state_q <= mix_columns ^ round_key;
+      sub_in_q <= {last_next[23:0], last_next[31:24]};
     end
   end
 
-  // Key window
-  always_ff @(posedge clk) begin
-    if (start_fire) begin
-      key_q <= start_key;
-    end else begin
-      key_q <= {key_q[127:0], next_key};
+  assign next_key = prefix_q ^ {4{sub_word}};
+
+  // AddRoundKey and round state
+  for (genvar i = 0; i < 16; i++) begin : g_round_key
+    assign round_key[8*i +: 8] = key_busy_q[i] ? next_key[8*i +: 8] : start_key[8*i +: 8];
+
+    always_ff @(posedge clk) begin
+      if (byte_final_q[i]) begin
+        state_q[8*i +: 8] <= shift_rows[8*i +: 8] ^ round_key[8*i +: 8];
+      end else begin
+        state_q[8*i +: 8] <= mix_columns[8*i +: 8] ^ round_key[8*i +: 8];
+      end
+    end
+  end
+
+  // Last round key
+  // The older half of the key window lives in prefix_q, so only the last four
+  // words are kept. While idle they follow start_key, so that they hold the
+  // key at the accepting edge without start_valid in their selects.
+  for (genvar i = 0; i < 16; i++) begin : g_key_window
+    always_ff @(posedge clk) begin
+      if (key_busy_q[i]) begin
+        key_q[8*i +: 8] <= next_key[8*i +: 8];
+      end else begin
+        key_q[8*i +: 8] <= start_key[8*i +: 8];
+      end
     end
   end
 

@@ -9,6 +9,7 @@
 module tse_cipher (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // Payload stream
   input  logic         pay_tvalid,
@@ -165,8 +166,10 @@ module tse_cipher (
                    && !egress_valid_next && !ghash_valid_next;
   assign allow_drop = drop_next && !buffer_next;
 
+  // The boundary register is empty whenever ready_q is set, so it follows the
+  // port in those cycles and pay_tvalid stays out of its 129 load enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       pay_data_q <= pay_tdata;
       pay_last_q <= pay_tlast;
     end
@@ -182,7 +185,7 @@ module tse_cipher (
     end
   end
 
-  assign pay_tready = ready_q && rst_n;
+  assign pay_tready = ready_q && port_rst_n;
 
   // Packet state
   always_ff @(posedge clk) begin
@@ -227,12 +230,14 @@ module tse_cipher (
     assign ghash_ct_block[127 - 8*i -: 8] = ct_q[8*i +: 8];
   end
 
-  assign plain = take_fill ? 128'd0 : pay_data_q;
+  assign plain = fill_q ? 128'd0 : pay_data_q;
   assign tail_bytes = r0_pay_len[3:0];
   assign beat_bytes = (final_beat && tail_bytes != 4'd0) ? {1'b0, tail_bytes} : 5'd16;
 
+  // The ciphertext register follows its input whenever both readers have
+  // taken the last beat, so that encrypt stays out of its 133 load enables.
   always_ff @(posedge clk) begin
-    if (encrypt) begin
+    if (out_free) begin
       ct_q <= (plain ^ keystream_le) & byte_mask;
       ct_bytes_q <= beat_bytes;
     end
@@ -264,7 +269,7 @@ module tse_cipher (
 
   // Admission rules
   single_beat: assert property (@(posedge clk) disable iff (!rst_n)
-    !(accept && pay_valid_q));
+    !(ready_q && pay_valid_q));
   beat_count: assert property (@(posedge clk) disable iff (!rst_n)
     !(packet_valid_q && !header_ok_q)
     || beats_left_q == r0_pay_len[12:4] + {8'd0, |r0_pay_len[3:0]});

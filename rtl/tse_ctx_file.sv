@@ -2,7 +2,8 @@
 // ports. Each field bank is written only by the ports that own it, and every
 // read port is an AND-OR of the four entries under its one-hot select, so a
 // write is seen on every port in the next cycle without a bypass. Allocation
-// and egress share W0 and egress has priority.
+// and egress share W0 and egress has priority, so a request waits a cycle
+// whenever egress writes.
 module tse_ctx_file (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,25 +57,34 @@ module tse_ctx_file (
   logic [12:0]  pay_len_q [4];
   logic [12:0]  sent_q [4];
 
-  logic         alloc_fire;
-
   assign alloc_ready = ~egress_we;
-  assign alloc_fire = alloc_valid & alloc_ready;
 
   // Field banks
+  // An allocation writes its entry in every cycle of the request, accepted or
+  // not, so that egress_we is not part of these enables. Egress never writes
+  // the entry being allocated, which is not busy, and the data is held until
+  // acceptance, so the repeated writes are harmless.
+  // W1 takes only the low nine counter bits, the only ones that the keystream
+  // ever changes, so that its late write enable reaches 36 flops instead of 512.
   for (genvar e = 0; e < 4; e++) begin : g_entry
     always_ff @(posedge clk) begin
       if (counter_we && counter_sel[e]) begin
-        counter_q[e] <= counter_wdata;
-      end else if (alloc_fire && alloc_sel[e]) begin
-        counter_q[e] <= alloc_counter;
+        counter_q[e][8:0] <= counter_wdata[8:0];
+      end else if (alloc_valid && alloc_sel[e]) begin
+        counter_q[e][8:0] <= alloc_counter[8:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_valid && alloc_sel[e]) begin
+        counter_q[e][127:9] <= alloc_counter[127:9];
       end
     end
 
     always_ff @(posedge clk) begin
       if (ghash_we && ghash_sel[e]) begin
         ghash_q[e] <= ghash_wdata;
-      end else if (alloc_fire && alloc_sel[e]) begin
+      end else if (alloc_valid && alloc_sel[e]) begin
         ghash_q[e] <= '0;
       end
     end
@@ -83,14 +93,14 @@ module tse_ctx_file (
       if (egress_we && egress_sel[e]) begin
         icrc_q[e] <= egress_icrc;
         sent_q[e] <= egress_sent;
-      end else if (alloc_fire && alloc_sel[e]) begin
+      end else if (alloc_valid && alloc_sel[e]) begin
         icrc_q[e] <= alloc_icrc;
         sent_q[e] <= '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (alloc_fire && alloc_sel[e]) begin
+      if (alloc_valid && alloc_sel[e]) begin
         aad_len_q[e] <= alloc_aad_len;
         pay_len_q[e] <= alloc_pay_len;
       end
@@ -128,7 +138,6 @@ module tse_ctx_file (
   end
 
   // Select and write checks
-  // W0 needs no clash check because alloc_ready is low whenever egress writes.
   // Icarus must be run with -gsupported-assertions to skip these.
   alloc_sel_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     !alloc_valid || ((alloc_sel & (alloc_sel - 4'd1)) == 4'd0));
@@ -138,9 +147,13 @@ module tse_ctx_file (
     !counter_we || ((counter_sel & (counter_sel - 4'd1)) == 4'd0));
   ghash_sel_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     !ghash_we || ((ghash_sel & (ghash_sel - 4'd1)) == 4'd0));
+  egress_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
+    !(alloc_valid && egress_we && ((alloc_sel & egress_sel) != 4'd0)));
+  counter_upper_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    !counter_we || (counter_wdata[127:9] == r1_counter[127:9] && counter_sel == r1_sel));
   counter_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
-    !(alloc_fire && counter_we && ((alloc_sel & counter_sel) != 4'd0)));
+    !(alloc_valid && counter_we && ((alloc_sel & counter_sel) != 4'd0)));
   ghash_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
-    !(alloc_fire && ghash_we && ((alloc_sel & ghash_sel) != 4'd0)));
+    !(alloc_valid && ghash_we && ((alloc_sel & ghash_sel) != 4'd0)));
 
 endmodule

@@ -3,11 +3,13 @@
 // from the segmenter's header store, ciphertext beats from the cipher stage, the
 // tag once GHASH has finished the entry, and the ICRC. A fetch stage picks the
 // next beat and a send stage pushes it into the east skid buffer while folding
-// it into the running ICRC. The running ICRC and the payload bytes sent live in
-// the context entry, read through R3 and written through W0.
+// it into the running ICRC. The payload bytes sent live in the context entry,
+// read through R3 and written through W0. The running ICRC is written there as
+// well, but we fold from our own copy, because packets leave one at a time.
 module tse_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // Entries in flight
   input  logic [3:0]   entry_busy,
@@ -16,7 +18,7 @@ module tse_egress (
 
   // Header store
   output logic         header_slot,
-  output logic [2:0]   header_index,
+  output logic [9:0]   header_pick,
   input  logic [127:0] header_data,
   output logic         header_release,
 
@@ -37,7 +39,6 @@ module tse_egress (
   // Context file R3 and W0
   output logic [3:0]   r3_sel,
   input  logic [127:0] r3_ghash,
-  input  logic [31:0]  r3_icrc,
   input  logic [6:0]   r3_aad_len,
   input  logic [12:0]  r3_pay_len,
   input  logic [12:0]  r3_sent,
@@ -69,6 +70,9 @@ module tse_egress (
     BEAT_ICRC
   } beat_kind_e;
 
+  // CRC-32 register after the all-ones start and eight 0xFF bytes
+  localparam logic [31:0] ICRC_START = 32'hDEBB20E3;
+
   // Variant fields set to ones for the ICRC, by header beat
   localparam logic [127:0] VARIANT_BEAT0 = {64'd0, 8'hFF, 24'd0, 32'hFFFFFF0F};
   localparam logic [127:0] VARIANT_BEAT2 = {16'hFFFF, 112'd0};
@@ -78,6 +82,8 @@ module tse_egress (
   logic         slot_q;
   egr_phase_e   phase_q;
   logic [2:0]   index_q;
+  logic [9:0]   pick_q;
+  logic [31:0]  crc_q;
   logic [3:0]   ghash_done_q;
   logic [31:0]  icrc_final_q;
   logic         header_sent_q;
@@ -132,7 +138,7 @@ module tse_egress (
   assign ct_ready = fetch_free && (phase_q == EGR_PAYLOAD);
   assign tag_pop = fetch_tag;
   assign header_slot = slot_q;
-  assign header_index = index_q;
+  assign header_pick = pick_q;
   assign header_release = header_end;
   assign r3_sel = entry_q;
 
@@ -143,6 +149,7 @@ module tse_egress (
       entry_q <= 4'b0001;
       slot_q <= 1'b0;
       index_q <= 3'd0;
+      pick_q <= 10'd1;
     end else begin
       case (phase_q)
         EGR_IDLE: begin
@@ -175,6 +182,13 @@ module tse_egress (
       if (fetch_header) begin
         index_q <= header_end ? 3'd0 : index_q + 3'd1;
         slot_q <= slot_q ^ header_end;
+      end
+      // One-hot copy of slot and index, bit 5 * slot + index, which selects
+      // the header beat without a decoder.
+      if (fetch_header && header_end) begin
+        pick_q <= slot_q ? 10'd1 : 10'd32;
+      end else if (fetch_header) begin
+        pick_q <= pick_q << 1;
       end
     end
   end
@@ -241,7 +255,7 @@ module tse_egress (
                   | ({128{beat_variant_q[2]}} & VARIANT_BEAT3);
 
   tse_icrc u_icrc (
-    .crc_in  (r3_icrc),
+    .crc_in  (crc_q),
     .data    (crc_data),
     .words   (beat_words_q),
     .crc_out (crc_next)
@@ -257,6 +271,14 @@ module tse_egress (
 
   assign free_valid = send && is_icrc;
   assign free_sel = beat_sel_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_q <= ICRC_START;
+    end else if (send) begin
+      crc_q <= is_icrc ? ICRC_START : crc_next;
+    end
+  end
 
   // The ICRC beat must not depend on R3, because the fetch stage has already
   // moved to the next entry when it is sent.
@@ -300,7 +322,7 @@ module tse_egress (
 
   assign header_sent = header_sent_q;
 
-  assign egr_tvalid = skid_out_valid && rst_n;
+  assign egr_tvalid = skid_out_valid && port_rst_n;
   assign egr_tdata = skid_out_data;
   assign egr_tkeep = skid_out_keep;
   assign egr_tlast = skid_out_last;

@@ -105,9 +105,10 @@ module tse_ghash (
   logic         x_last_q;
   logic         x_valid_next;
   logic [3:0]   x_sel_next;
-  logic         x_first_next;
+  logic         next_opens;
 
   logic [3:0]   step_q;
+  logic [7:0]   first_copy_q;
   logic         block_start;
   logic         block_end;
   logic         last_block_q;
@@ -143,8 +144,10 @@ module tse_ghash (
   assign head_sel = desc_sel_mem[desc_rd_ptr_q];
   assign head_hkey = desc_hkey_mem[desc_rd_ptr_q];
 
+  // The entry under the write pointer follows the inputs while there is room,
+  // so desc_valid only moves the pointers and stays off the 528 load enables.
   always_ff @(posedge gated_clk) begin
-    if (desc_push) begin
+    if (desc_ready) begin
       desc_sel_mem[desc_wr_ptr_q] <= desc_sel;
       desc_hkey_mem[desc_wr_ptr_q] <= desc_hkey;
     end
@@ -233,13 +236,15 @@ module tse_ghash (
     end
   end
 
+  // The source of the next block is known from registers, so the 128-bit
+  // mux selects do not wait for the fetch decision, which is the enable alone.
+  logic [127:0] x_source;
+
+  assign x_source = !fetch_ct_q ? aad_block : ct_all_fetched ? length_block : ct_mem[ct_rd_ptr_q];
+
   always_ff @(posedge gated_clk) begin
-    if (fetch_aad) begin
-      x_q <= aad_block;
-    end else if (fetch_ct) begin
-      x_q <= ct_mem[ct_rd_ptr_q];
-    end else if (fetch_len) begin
-      x_q <= length_block;
+    if (fetch_load) begin
+      x_q <= x_source;
     end
   end
 
@@ -265,13 +270,32 @@ module tse_ghash (
   assign block_end = step_q[3];
   assign x_valid_next = fetch_load | (x_valid_q & ~block_start);
   assign x_sel_next = fetch_load ? head_sel : x_sel_q;
-  assign x_first_next = fetch_load ? (fetch_aad & fetch_first_q) : x_first_q;
+
+  // The block in x after this edge opens a packet. It is written without
+  // fetch_load, which is slow through the ciphertext count, because a held
+  // block is never fetched over.
+  assign next_opens = (fetch_aad & fetch_first_q) | (x_valid_q & ~block_start & x_first_q);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       step_q <= 4'b0001;
     end else if (block_start || !step_q[0]) begin
       step_q <= {step_q[2:0], step_q[3]};
+    end
+  end
+
+  // Copies of step_q[0] for the 160 first-digit selects, 16 partial bits and
+  // four digit bits each. Every copy is written as a toggle of itself, which
+  // keeps synthesis from merging them into one flop.
+  logic step_advance;
+
+  assign step_advance = block_start || !step_q[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      first_copy_q <= '1;
+    end else begin
+      first_copy_q <= first_copy_q ^ ({8{step_advance}} & (first_copy_q ^ {8{step_q[3]}}));
     end
   end
 
@@ -286,7 +310,7 @@ module tse_ghash (
   end
 
   always_ff @(posedge gated_clk) begin
-    if ((block_end || (step_q[0] && !x_valid_q)) && x_valid_next && x_first_next) begin
+    if ((block_end || (step_q[0] && !x_valid_q)) && next_opens) begin
       h_q <= head_hkey;
     end
   end
@@ -310,13 +334,24 @@ module tse_ghash (
     end
   end
 
+  // The copy is zero when the next block opens a packet. It is cleared at the
+  // end of the block if that block is already known, or else when it is
+  // fetched, so that x_first_q stays off the first digit.
+  logic y_top_clear;
+
+  assign y_top_clear = next_opens;
+
   always_ff @(posedge gated_clk) begin
     if (block_end) begin
-      y_top_q <= ghash_wdata[31:0];
+      y_top_q <= ghash_wdata[31:0] & {32{!y_top_clear}};
+    end else if (fetch_load && y_top_clear) begin
+      y_top_q <= 32'd0;
     end
   end
 
-  assign digit = step_q[0] ? (x_q[31:0] ^ (x_first_q ? 32'd0 : y_top_q)) : operand_q[31:0];
+  for (genvar i = 0; i < 32; i++) begin : g_digit
+    assign digit[i] = first_copy_q[i / 4] ? (x_q[i] ^ y_top_q[i]) : operand_q[i];
+  end
 
   // Powers of H
   assign h_poly = reflect128(h_q);
@@ -345,7 +380,13 @@ module tse_ghash (
     product = level[62];
   end
 
-  assign partial = reflect128(r2_ghash & {128{~step_q[0]}});
+  logic [127:0] running;
+
+  for (genvar i = 0; i < 128; i++) begin : g_running
+    assign running[i] = r2_ghash[i] & ~first_copy_q[i / 16];
+  end
+
+  assign partial = reflect128(running);
   assign shifted = (partial << 32) ^ fold(partial[127:96]);
   assign result = shifted ^ product;
 

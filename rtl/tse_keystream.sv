@@ -57,7 +57,7 @@ module tse_keystream
 
   // Issue register
   logic             issue_valid_q;
-  logic [127:0]     issue_block_q;
+  logic [127:0]     issue_state_q;
   logic [255:0]     issue_key_q;
   logic             issue_tag_q;
   logic [UNITS-1:0] issue_unit_q;
@@ -78,6 +78,7 @@ module tse_keystream
   logic [UNITS-1:0] unit_clk;
 
   logic issue_fire;
+  logic issue_free;
   logic space;
   logic stage;
   logic head_done;
@@ -87,8 +88,9 @@ module tse_keystream
   logic [UNITS-1:0] unit_ready_q;
 
   assign issue_fire = issue_valid_q && |(issue_unit_q & unit_ready_q);
+  assign issue_free = !issue_valid_q || issue_fire;
   assign space = head_first_q ? tag_space_q : block_space_q;
-  assign stage = head_valid_q && (!issue_valid_q || issue_fire) && space;
+  assign stage = head_valid_q && issue_free && space;
   assign head_done = stage && head_one_q;
   assign head_load = !head_valid_q || head_done;
 
@@ -170,10 +172,23 @@ module tse_keystream
   assign counter_wdata = {r1_counter[127:9], r1_counter[8:0] + 9'd1};
 
   // Issue register
+  // The 384 data flops load whenever the register is free, whether or not a
+  // block is staged, so that their enable skips the head and space checks.
+  // The counter block is stored with the first round key already added, which
+  // takes that XOR off the round units' first round.
+  logic [255:0] head_key;
+
+  assign head_key = key_bank_q[key_read_q];
+
+  always_ff @(posedge clk) begin
+    if (issue_free) begin
+      issue_state_q <= r1_counter ^ head_key[255:128];
+      issue_key_q <= head_key;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage) begin
-      issue_block_q <= r1_counter;
-      issue_key_q <= key_bank_q[key_read_q];
       issue_tag_q <= head_first_q;
       issue_unit_q <= turn_q;
     end
@@ -236,7 +251,7 @@ module tse_keystream
       .start_valid (start_valid[unit]),
       .start_ready (start_ready[unit]),
       .start_key   (issue_key_q),
-      .start_block (issue_block_q),
+      .start_state (issue_state_q),
       .done_valid  (done_valid[unit]),
       .done_block  (done_block[unit])
     );

@@ -1,14 +1,15 @@
 // Work request intake at the north boundary.
 // Requests land in a two-entry skid buffer, and the head's queue pair is read
 // from all five tables at once. After the read data is registered we pick the
-// packet count in one cycle and write the ESN plus that count back in the
-// next, while the message is already offered to the segmenter. The next lookup
+// packet count in one cycle, add it to the ESN in the next and write the sum
+// back from a register, while the message is already offered to the segmenter. The next lookup
 // starts after the message is taken, so it always follows the write-back.
 module tse_req_intake
   import sopot_tse_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // Work requests
   input  logic         req_valid,
@@ -47,9 +48,11 @@ module tse_req_intake
   logic [1:0]   entry_valid_q;
   logic         write_ptr_q;
   logic         read_ptr_q;
+  logic [31:0]  read_copy_q;
   logic         ready_q;
   logic         engaged_q;
   logic         count_q;
+  logic         sum_q;
   logic         writeback_q;
   logic         msg_valid_q;
   logic         error_mtu_q;
@@ -62,7 +65,10 @@ module tse_req_intake
   logic [2:0]   table_mtu_code_q;
   logic [2:0]   mtu_code_q;
   logic [24:0]  packets_q;
-  logic [31:0]  esn_high_next_q;
+  logic [15:0]  esn_mid_next_q;
+  logic [15:0]  esn_top_next_q;
+  logic         esn_mid_ones_q;
+  logic [63:0]  writeback_esn_q;
 
   logic push;
   logic handoff;
@@ -107,7 +113,7 @@ module tse_req_intake
     end
   end
 
-  assign req_ready = ready_q && rst_n;
+  assign req_ready = ready_q && port_rst_n;
 
   // Lookup issue
   logic lookup;
@@ -140,25 +146,31 @@ module tse_req_intake
 
   // Packet count for every MTU
   // Computed while the tables are read, so that the stage after the read only
-  // has to pick one by the row's MTU code.
-  function automatic logic [24:0] packet_count(input logic [31:0] length, input int shift);
-    logic [24:0] quotient;
-    logic        round_up;
-    quotient = 25'(length >> shift);
-    round_up = (length & ((32'd1 << shift) - 32'd1)) != 32'd0 || length == 32'd0;
-    return quotient + {24'd0, round_up};
-  endfunction
-
-  logic [31:0] length;
+  // has to pick one by the row's MTU code. The length is registered first,
+  // from the head entry while no lookup is open, and the counts follow it in
+  // every cycle: the round-up bits and the carry out of the low 12 quotient
+  // bits in one cycle, the split increment in the next. They settle three
+  // edges after the lookup, a cycle before the count stage reads them.
+  logic [31:0] length_q;
+  logic [24:0] quotient [5];
+  logic [4:0]  round_up_q;
+  logic [4:0]  low_ones_q;
   logic [24:0] packets_for_mtu_q [5];
 
-  assign length = entry_data_q[read_ptr_q][REQ_LENGTH_LSB +: 32];
-
   always_ff @(posedge clk) begin
-    if (lookup) begin
-      for (int index = 0; index < 5; index++) begin
-        packets_for_mtu_q[index] <= packet_count(length, 8 + index);
-      end
+    if (!engaged_q) begin
+      length_q <= entry_data_q[read_ptr_q][REQ_LENGTH_LSB +: 32];
+    end
+  end
+
+  for (genvar index = 0; index < 5; index++) begin : g_mtu
+    assign quotient[index] = 25'(length_q >> (8 + index));
+
+    always_ff @(posedge clk) begin
+      round_up_q[index] <= (length_q[7 + index:0] != '0) || (length_q == 32'd0);
+      low_ones_q[index] <= &quotient[index][11:0];
+      packets_for_mtu_q[index][11:0] <= quotient[index][11:0] + {11'd0, round_up_q[index]};
+      packets_for_mtu_q[index][24:12] <= quotient[index][24:12] + {12'd0, round_up_q[index] && low_ones_q[index]};
     end
   end
 
@@ -173,30 +185,45 @@ module tse_req_intake
     if (count_q) begin
       mtu_code_q <= mtu_code;
       packets_q <= packets_for_mtu_q[mtu_code - MTU_CODE_256];
-      esn_high_next_q <= esn_q[63:32] + 32'd1;
+      esn_mid_next_q <= esn_q[47:32] + 16'd1;
+      esn_top_next_q <= esn_q[63:48] + 16'd1;
+      esn_mid_ones_q <= &esn_q[47:32];
     end
   end
 
   // ESN write-back
   // The upper half is a carry select between the ESN and its increment, both
-  // ready from registers, to keep the 64-bit sum inside one cycle.
+  // ready from registers, to keep the 64-bit sum inside one cycle. The
+  // increment is itself cut at bit 48 in the same way. The sum is registered
+  // here because the ESN table sits at the far edge of the core.
   logic [32:0] esn_low_sum;
+  logic [31:0] esn_high_next;
 
   assign esn_low_sum = {1'b0, esn_q[31:0]} + {8'd0, packets_q};
+  assign esn_high_next = {esn_mid_ones_q ? esn_top_next_q : esn_q[63:48], esn_mid_next_q};
+
+  always_ff @(posedge clk) begin
+    if (sum_q) begin
+      writeback_esn_q[31:0] <= esn_low_sum[31:0];
+      writeback_esn_q[63:32] <= esn_low_sum[32] ? esn_high_next : esn_q[63:32];
+    end
+  end
+
   assign writeback_valid = writeback_q;
-  assign writeback_esn[31:0] = esn_low_sum[31:0];
-  assign writeback_esn[63:32] = esn_low_sum[32] ? esn_high_next_q : esn_q[63:32];
+  assign writeback_esn = writeback_esn_q;
 
   // Pipeline control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 1'b0;
+      sum_q <= 1'b0;
       writeback_q <= 1'b0;
       msg_valid_q <= 1'b0;
       error_mtu_q <= 1'b0;
     end else begin
       count_q <= lookup_rdata_valid;
-      writeback_q <= count_q;
+      sum_q <= count_q;
+      writeback_q <= sum_q;
       msg_valid_q <= count_q || (msg_valid_q && !msg_ready);
       error_mtu_q <= count_q && reserved_code;
     end
@@ -206,7 +233,21 @@ module tse_req_intake
 
   // Message
   assign msg_valid = msg_valid_q;
-  assign msg_req = entry_data_q[read_ptr_q];
+
+  // The message is read through 32 copies of the read pointer, one for every
+  // 16 bits, because the segmenter loads its header slots from all 512 bits.
+  // Each copy toggles on itself, which keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_copy_q <= '0;
+    end else if (handoff) begin
+      read_copy_q <= ~read_copy_q;
+    end
+  end
+
+  for (genvar i = 0; i < 512; i++) begin : g_msg_req
+    assign msg_req[i] = read_copy_q[i / 16] ? entry_data_q[1][i] : entry_data_q[0][i];
+  end
   assign msg_key = key_q;
   assign msg_hkey = hkey_q;
   assign msg_esn = esn_q;

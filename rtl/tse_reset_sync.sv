@@ -3,23 +3,32 @@ module tse_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic port_rst_n
 );
 
   logic reset_meta_q;
   logic reset_q;
+  logic port_reset_q;
 
+  // port_reset_q is a second output stage, in the opposite polarity so that
+  // synthesis keeps it apart from reset_q. It masks only the handshake ports,
+  // away from the heavily loaded core reset net, and releases in the same
+  // cycle as reset_q.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       reset_meta_q <= 1'b0;
       reset_q <= 1'b0;
+      port_reset_q <= 1'b1;
     end else begin
       reset_meta_q <= 1'b1;
       reset_q <= reset_meta_q;
+      port_reset_q <= !reset_meta_q;
     end
   end
 
   // Test mode gives the scan controller direct control of the reset.
   assign rst_n_out = test_mode ? arst_n : reset_q;
+  assign port_rst_n = test_mode ? arst_n : !port_reset_q;
 
 endmodule

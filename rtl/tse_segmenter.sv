@@ -2,9 +2,10 @@
 // We cut each message from intake into MTU packets and keep msg_ready low until
 // its last packet is out, so the message fields stay put meanwhile. Each packet
 // takes the next context entry, gets its headers written into one of two header
-// slots, and hands descriptors to the keystream scheduler, GHASH and the cipher
-// stage in the same cycle. Egress and the AAD reader take the header beats in
-// packet order, and a slot is written again once both have read it.
+// slots, and hands registered descriptors to the keystream scheduler, GHASH and
+// the cipher stage in the cycle after the context file accepts the entry.
+// Egress and the AAD reader take the header beats in packet order, and a slot
+// is written again once both have read it.
 module tse_segmenter (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,7 +62,7 @@ module tse_segmenter (
 
   // Header read port of egress
   input  logic         header_slot,
-  input  logic [2:0]   header_index,
+  input  logic [9:0]   header_pick,
   output logic [127:0] header_data,
   input  logic         header_release
 );
@@ -74,6 +75,8 @@ module tse_segmenter (
     SEG_PLAN,
     SEG_SIZE,
     SEG_ALLOC,
+    SEG_WRITE,
+    SEG_NEXT,
     SEG_DONE
   } seg_state_e;
 
@@ -98,6 +101,14 @@ module tse_segmenter (
 
   logic [3:0]  alloc_ptr_q;
   logic [3:0]  busy_q;
+  logic        alloc_valid_q;
+
+  // Descriptors
+  logic        desc_valid_q;
+  logic [3:0]  desc_sel_q;
+  logic [8:0]  desc_beats_q;
+  logic [8:0]  desc_blocks_q;
+  logic        desc_last_q;
 
   // Request fields
   logic         write_op;
@@ -176,39 +187,65 @@ module tse_segmenter (
   assign size_beats = pay_len_q[12:4] + {8'd0, |pay_len_q[3:0]};
 
   // Allocation
+  // The entry and the descriptor space are checked in ALLOC, and the request
+  // is held to the context file from a flop in WRITE. Only the consumers push
+  // descriptors, so the space found in ALLOC is still there when they arrive.
   logic       write_slot_q;
   logic [1:0] egress_pending_q;
   logic [1:0] aad_pending_q;
   logic       entry_free;
   logic       slot_free;
+  logic       alloc_start;
   logic       alloc_fire;
 
   assign entry_free = !(|(busy_q & alloc_ptr_q));
   assign slot_free = !egress_pending_q[write_slot_q] && !aad_pending_q[write_slot_q];
 
-  assign alloc_valid = (state_q == SEG_ALLOC) && entry_free && slot_free
+  assign alloc_start = (state_q == SEG_ALLOC) && entry_free && slot_free
                     && keystream_desc_ready && ghash_desc_ready && cipher_desc_ready;
-  assign alloc_fire = alloc_valid && alloc_ready;
+  assign alloc_fire = alloc_valid_q && alloc_ready;
 
+  assign alloc_valid = alloc_valid_q;
   assign alloc_sel = alloc_ptr_q;
   assign alloc_counter = {msg_salt, esn_q, 32'd1};
   assign alloc_icrc = ICRC_START;
   assign alloc_aad_len = reth_q ? 7'd76 : 7'd60;
   assign alloc_pay_len = pay_len_q;
 
-  assign keystream_desc_valid = alloc_fire;
-  assign keystream_desc_key = msg_key;
-  assign keystream_desc_sel = alloc_ptr_q;
-  assign keystream_desc_blocks = beats_q + 9'd1;
+  // Descriptors
+  // The descriptor fields are taken in every WRITE cycle and the valid in the
+  // cycle after acceptance. The key and hash subkey come straight from the
+  // message, which holds them until msg_ready.
+  always_ff @(posedge clk) begin
+    if (state_q == SEG_WRITE) begin
+      desc_sel_q <= alloc_ptr_q;
+      desc_beats_q <= beats_q;
+      desc_blocks_q <= beats_q + 9'd1;
+      desc_last_q <= last_q;
+    end
+  end
 
-  assign ghash_desc_valid = alloc_fire;
-  assign ghash_desc_sel = alloc_ptr_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid_q <= 1'b0;
+    end else begin
+      desc_valid_q <= alloc_fire;
+    end
+  end
+
+  assign keystream_desc_valid = desc_valid_q;
+  assign keystream_desc_key = msg_key;
+  assign keystream_desc_sel = desc_sel_q;
+  assign keystream_desc_blocks = desc_blocks_q;
+
+  assign ghash_desc_valid = desc_valid_q;
+  assign ghash_desc_sel = desc_sel_q;
   assign ghash_desc_hkey = msg_hkey;
 
-  assign cipher_desc_valid = alloc_fire;
-  assign cipher_desc_sel = alloc_ptr_q;
-  assign cipher_desc_beats = beats_q;
-  assign cipher_desc_last = last_q;
+  assign cipher_desc_valid = desc_valid_q;
+  assign cipher_desc_sel = desc_sel_q;
+  assign cipher_desc_beats = desc_beats_q;
+  assign cipher_desc_last = desc_last_q;
 
   assign msg_ready = (state_q == SEG_DONE);
 
@@ -216,6 +253,7 @@ module tse_segmenter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= SEG_IDLE;
+      alloc_valid_q <= 1'b0;
     end else begin
       case (state_q)
         SEG_IDLE: begin
@@ -230,11 +268,22 @@ module tse_segmenter (
           state_q <= SEG_ALLOC;
         end
         SEG_ALLOC: begin
+          if (alloc_start) begin
+            state_q <= SEG_WRITE;
+            alloc_valid_q <= 1'b1;
+          end
+        end
+        SEG_WRITE: begin
           if (alloc_fire && last_q) begin
             state_q <= SEG_DONE;
+            alloc_valid_q <= 1'b0;
           end else if (alloc_fire) begin
-            state_q <= SEG_PLAN;
+            state_q <= SEG_NEXT;
+            alloc_valid_q <= 1'b0;
           end
+        end
+        SEG_NEXT: begin
+          state_q <= SEG_PLAN;
         end
         default: begin
           state_q <= SEG_IDLE;
@@ -244,10 +293,10 @@ module tse_segmenter (
   end
 
   // Next packet's counts
-  // We prepare the next packet's counts in PLAN and SIZE and load them at
-  // allocation, because a 64-bit increment in one cycle came out of synthesis
-  // as a carry chain of about 1.3 ns. The ESN carry is cut at 16-bit boundaries
-  // with flags registered a cycle earlier.
+  // We prepare the next packet's counts in PLAN and SIZE and load them in NEXT,
+  // because a 64-bit increment in one cycle came out of synthesis as a carry
+  // chain of about 1.3 ns. The ESN carry is cut at 16-bit boundaries with flags
+  // registered a cycle earlier.
   logic [63:0] esn_increment;
 
   for (genvar chunk = 0; chunk < 4; chunk++) begin : g_esn_chunk
@@ -281,7 +330,7 @@ module tse_segmenter (
       remaining_q <= msg_length;
       packets_left_q <= msg_packets;
       first_q <= 1'b1;
-    end else if (alloc_fire) begin
+    end else if (state_q == SEG_NEXT) begin
       esn_q <= esn_next_q;
       remaining_q <= remaining_next_q;
       packets_left_q <= packets_left_next_q;
@@ -305,16 +354,19 @@ module tse_segmenter (
   end
 
   // Entry ring
-  // Entries are taken in turn and egress frees them in the same order.
+  // Entries are taken in turn and egress frees them in the same order. The
+  // ring and the slot bits move with the registered acceptance (desc_valid_q),
+  // a cycle after the context file took the entry, which keeps the cross-unit
+  // alloc_ready on the state flops alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ptr_q <= 4'b0001;
       busy_q <= 4'b0000;
     end else begin
-      if (alloc_fire) begin
+      if (desc_valid_q) begin
         alloc_ptr_q <= {alloc_ptr_q[2:0], alloc_ptr_q[3]};
       end
-      busy_q <= (busy_q & ~({4{free_valid}} & free_sel)) | ({4{alloc_fire}} & alloc_ptr_q);
+      busy_q <= (busy_q & ~({4{free_valid}} & free_sel)) | ({4{desc_valid_q}} & alloc_ptr_q);
     end
   end
 
@@ -376,31 +428,33 @@ module tse_segmenter (
   end
 
   // Header slots
-  // The free slot is rewritten in every ALLOC cycle, not only at allocation,
-  // so that its 640 enables do not wait for the descriptor readies and W0.
+  // A slot that no reader owns follows header_beats in every cycle, so its 640
+  // enables come from its two pending flops alone. The fields behind the
+  // header change only in PLAN, SIZE and at the end of NEXT, and the pending
+  // bits are set at the end of the cycle after acceptance (NEXT or DONE), so
+  // the last value taken is the allocated packet's header.
   logic [639:0] slot_q [2];
   logic [1:0]   slot_reth_q;
-  logic         header_write;
 
-  assign header_write = (state_q == SEG_ALLOC) && slot_free;
-
-  always_ff @(posedge clk) begin
-    if (header_write) begin
-      slot_q[write_slot_q] <= header_beats;
-      slot_reth_q[write_slot_q] <= reth_q;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!egress_pending_q[slot] && !aad_pending_q[slot]) begin
+        slot_q[slot] <= header_beats;
+        slot_reth_q[slot] <= reth_q;
+      end
     end
   end
 
   // Egress read port
-  logic [639:0] egress_slot;
-
-  assign egress_slot = slot_q[header_slot];
-
-  assign header_data = (header_index == 3'd1) ? egress_slot[255:128]
-                     : (header_index == 3'd2) ? egress_slot[383:256]
-                     : (header_index == 3'd3) ? egress_slot[511:384]
-                     : (header_index == 3'd4) ? egress_slot[639:512]
-                     : egress_slot[127:0];
+  // header_pick is one-hot, bit 5 * slot + beat.
+  always_comb begin
+    header_data = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int beat = 0; beat < 5; beat++) begin
+        header_data |= slot_q[slot][128*beat +: 128] & {128{header_pick[5*slot + beat]}};
+      end
+    end
+  end
 
   // AAD reader
   // GHASH takes the header beats with the variant fields (traffic class, flow
@@ -466,9 +520,9 @@ module tse_segmenter (
       egress_pending_q <= 2'b00;
       aad_pending_q <= 2'b00;
     end else begin
-      write_slot_q <= write_slot_q ^ alloc_fire;
+      write_slot_q <= write_slot_q ^ desc_valid_q;
       for (int slot = 0; slot < 2; slot++) begin
-        if (alloc_fire && write_slot_q == 1'(slot)) begin
+        if (desc_valid_q && write_slot_q == 1'(slot)) begin
           egress_pending_q[slot] <= 1'b1;
           aad_pending_q[slot] <= 1'b1;
         end

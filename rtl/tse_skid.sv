@@ -1,4 +1,4 @@
-// Two-entry skid buffer with a registered ready and a registered output
+// Two-entry boundary buffer whose ready, valid and load enables are all flops
 module tse_skid #(
   parameter int WIDTH = 8
 ) (
@@ -14,44 +14,77 @@ module tse_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             main_valid_q;
-  logic [WIDTH-1:0] main_q;
-  logic             spare_valid_q;
-  logic [WIDTH-1:0] spare_q;
+  localparam int COPIES = (WIDTH + 15) / 16;
 
-  logic accept;
-  logic advance;
+  logic [WIDTH-1:0]  data_q [2];
+  logic [1:0]        used_q;
+  logic              write_ptr_q;
+  logic              read_ptr_q;
+  logic [COPIES-1:0] read_copy_q;
+  logic             valid_q;
+  logic             ready_q;
 
-  assign accept = in_valid && in_ready;
-  assign advance = !main_valid_q || out_ready;
+  logic       accept;
+  logic       pop;
+  logic [1:0] used_next;
+
+  assign accept = in_valid && ready_q;
+  assign pop = valid_q && out_ready;
 
   // Data
+  // A free entry under the write pointer follows in_data in every cycle, so
+  // neither in_valid nor out_ready is part of the 2 x WIDTH load enables.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      main_q <= spare_valid_q ? spare_q : in_data;
-    end
-    if (accept && !advance) begin
-      spare_q <= in_data;
-    end
-  end
-
-  // Occupancy
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
-    end else begin
-      if (advance) begin
-        main_valid_q <= spare_valid_q || accept;
-        spare_valid_q <= 1'b0;
-      end else if (accept) begin
-        spare_valid_q <= 1'b1;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (write_ptr_q == 1'(entry) && !used_q[entry]) begin
+        data_q[entry] <= in_data;
       end
     end
   end
 
-  assign in_ready = !spare_valid_q;
-  assign out_valid = main_valid_q;
-  assign out_data = main_q;
+  // Occupancy
+  always_comb begin
+    used_next = used_q;
+    if (pop) begin
+      used_next[read_ptr_q] = 1'b0;
+    end
+    if (accept) begin
+      used_next[write_ptr_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q <= 2'b00;
+      write_ptr_q <= 1'b0;
+      read_ptr_q <= 1'b0;
+      valid_q <= 1'b0;
+      ready_q <= 1'b1;
+    end else begin
+      used_q <= used_next;
+      write_ptr_q <= write_ptr_q ^ accept;
+      read_ptr_q <= read_ptr_q ^ pop;
+      valid_q <= |used_next;
+      ready_q <= !(&used_next);
+    end
+  end
+
+  // Output mux
+  // Each group of 16 bits has its own copy of the read pointer, which toggles
+  // on itself so that synthesis keeps the copies apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_copy_q <= '0;
+    end else if (pop) begin
+      read_copy_q <= ~read_copy_q;
+    end
+  end
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_out
+    assign out_data[i] = read_copy_q[i / 16] ? data_q[1][i] : data_q[0][i];
+  end
+
+  assign in_ready = ready_q;
+  assign out_valid = valid_q;
 
 endmodule
