@@ -69,23 +69,29 @@ Round units   Cycles/packet  Gb/s/slice   Share of 16.7
 Units
 -----
 
-======================= ================================================= ============
-Module                  Function                                          Planned cells
-======================= ================================================= ============
-``tse_req_intake``      request skid, table lookup, ESN write-back         2,500
-``tse_segmenter``       packets, context allocation, header store          4,000
-``tse_keystream``       counter issue, keystream and tag-mask FIFOs        3,000
-``tse_aes_round``       AES-256 round unit with key expansion (each)       9,000
-``tse_cipher``          payload skid, XOR, message framing                 1,500
-``tse_ghash``           digit-serial GHASH and its input FIFO              10,000
-``tse_ctx_file``        four packet contexts, four read and three write    5,000
-``tse_egress``          output framing, tag and ICRC (``tse_icrc``)        3,500
-``tse_apb_regs``        APB slave, staging, command handshake              3,500
-``tse_qp_tables``       tables, commit, crossing, error bits
-wrappers                SRAMs, clock gates, synchronizers                  1,100
-======================= ================================================= ============
+======================= ================================================= ======== ========
+Module                  Function                                          Planned  Measured
+======================= ================================================= ======== ========
+``tse_req_intake``      request skid, table lookup, ESN write-back         2,500    7,370
+``tse_segmenter``       packets, context allocation, header store          4,000    7,515
+``tse_keystream``       counter issue, keystream and tag-mask FIFOs        3,000    10,447
+``tse_aes_round``       AES-256 round unit with key expansion (each)       9,000    10,100
+``tse_cipher``          payload register, XOR, message framing             1,500    1,696
+``tse_ghash``           digit-serial GHASH and its input FIFO              10,000   16,976
+``tse_ctx_file``        four packet contexts, four read and three write    5,000    5,666
+``tse_egress``          output framing, tag and ICRC (``tse_icrc``)        3,500    6,120
+``tse_apb_regs``        APB slave, staging, command handshake              3,500    2,436
+``tse_qp_tables``       tables, commit, crossing, error bits, wrappers     1,100    3,436
+whole block                                                               52,000   81,505
+======================= ================================================= ======== ========
 
-The measured counts per unit are in the runs table.
+The measured counts are those of the trial synthesis (run T1). The planned
+size of about 52,000 cells was an estimate made before any RTL existed, and
+the block is about 80,000 cells at synthesis with two round units, so that is
+the size this plan now carries. The GHASH input and descriptor FIFOs, the
+keystream FIFO with its key registers and the 512-bit request skid make up
+most of the difference. A third round unit would add about 10,100 cells and
+move further from the planned size, so ``ROUND_UNITS`` is 2.
 
 Packet context file
 -------------------
@@ -166,6 +172,26 @@ synchronizers. There are eight chains of balanced length, with a lockup latch
 where a chain passes from ``pclk`` flops to ``clk`` flops. Clock gates are
 the kit's ICG cells behind ``tse_clock_gate``, one per round unit, one for
 GHASH and one for the keystream FIFO, with SE tied to ``scan_en``.
+
+Boundaries in the RTL
+---------------------
+
+The north boundary is a two-entry skid buffer whose ready comes from a flop.
+The west boundary is a single register, because the cipher stage raises
+``pay_tready`` only when the beat it takes can be encrypted in the cycle it
+arrives, so a second entry would never fill. The east boundary holds two data
+registers that are written only when free and an output mux selected by a
+registered pointer, so that ``egr_tready`` reaches only a few flops. Each
+ready and valid output is ANDed with a separate copy of the core reset
+(``port_rst_n`` of the reset synchronizer), which is released in the same
+cycle as the core reset but drives only those gates.
+
+The segmenter keeps two header slots, one per packet in preparation, each read
+by egress as sent and by GHASH with the variant fields set to ones. A slot is
+reused once both have read it. Descriptors to the keystream scheduler, GHASH
+and the cipher stage leave the segmenter from registers. The synchronizers of
+the command crossing are not reset, so that each side keeps following the
+other through its own reset.
 
 Floorplan
 ---------

@@ -473,6 +473,7 @@ module sopot_tse (
     .ghash_done_sel   (ghash_done_sel),
     .r3_sel           (r3_sel),
     .r3_ghash         (r3_ghash),
+    .r3_icrc          (r3_icrc),
     .r3_aad_len       (r3_aad_len),
     .r3_pay_len       (r3_pay_len),
     .r3_sent          (r3_sent),

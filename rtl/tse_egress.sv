@@ -3,9 +3,8 @@
 // from the segmenter's header store, ciphertext beats from the cipher stage, the
 // tag once GHASH has finished the entry, and the ICRC. A fetch stage picks the
 // next beat and a send stage pushes it into the east skid buffer while folding
-// it into the running ICRC. The payload bytes sent live in the context entry,
-// read through R3 and written through W0. The running ICRC is written there as
-// well, but we fold from our own copy, because packets leave one at a time.
+// it into the running ICRC. The running ICRC and the payload bytes sent live in
+// the context entry, read through R3 and written through W0.
 module tse_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +38,7 @@ module tse_egress (
   // Context file R3 and W0
   output logic [3:0]   r3_sel,
   input  logic [127:0] r3_ghash,
+  input  logic [31:0]  r3_icrc,
   input  logic [6:0]   r3_aad_len,
   input  logic [12:0]  r3_pay_len,
   input  logic [12:0]  r3_sent,
@@ -70,9 +70,6 @@ module tse_egress (
     BEAT_ICRC
   } beat_kind_e;
 
-  // CRC-32 register after the all-ones start and eight 0xFF bytes
-  localparam logic [31:0] ICRC_START = 32'hDEBB20E3;
-
   // Variant fields set to ones for the ICRC, by header beat
   localparam logic [127:0] VARIANT_BEAT0 = {64'd0, 8'hFF, 24'd0, 32'hFFFFFF0F};
   localparam logic [127:0] VARIANT_BEAT2 = {16'hFFFF, 112'd0};
@@ -83,7 +80,6 @@ module tse_egress (
   egr_phase_e   phase_q;
   logic [2:0]   index_q;
   logic [9:0]   pick_q;
-  logic [31:0]  crc_q;
   logic [3:0]   ghash_done_q;
   logic [31:0]  icrc_final_q;
   logic         header_sent_q;
@@ -255,7 +251,7 @@ module tse_egress (
                   | ({128{beat_variant_q[2]}} & VARIANT_BEAT3);
 
   tse_icrc u_icrc (
-    .crc_in  (crc_q),
+    .crc_in  (r3_icrc),
     .data    (crc_data),
     .words   (beat_words_q),
     .crc_out (crc_next)
@@ -271,14 +267,6 @@ module tse_egress (
 
   assign free_valid = send && is_icrc;
   assign free_sel = beat_sel_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      crc_q <= ICRC_START;
-    end else if (send) begin
-      crc_q <= is_icrc ? ICRC_START : crc_next;
-    end
-  end
 
   // The ICRC beat must not depend on R3, because the fetch stage has already
   // moved to the next entry when it is sent.
