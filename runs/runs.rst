@@ -11,11 +11,13 @@ Run   Commit    Stage    WNS ps   TNS ns    Hold   Overflow DRC    Area um2  Cel
 T1    0decd08   gpl      -912.6   -1,554    n/a    n/a      n/a    16,241    81,505
 T2    (working) place    -18.8    -0.55     n/a    n/a      n/a    18,627    89,406
 T2b   (working) cts      failed   n/a       -93.2  n/a      n/a    n/a       101,516
+T3    0faec6e   place    -0.3     -0.0003   n/a    n/a      n/a    18,476    89,053
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
-count and area are the synthesized netlist's. T2 ran on an uncommitted RTL
-state, as its record says.
+count and area are the synthesized netlist's. T2 and T2b ran on an
+uncommitted RTL state, as their records say. T2b's hold figure is the worst
+hold slack at FF before hold repair.
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
-:doc:`t2b_clock_tree_trial`.
+:doc:`t2b_clock_tree_trial`, :doc:`t3_placement`.
