@@ -294,6 +294,14 @@ def lengths():
     run.message(0, 0, 300, 1)
     run.message(6, 1, 40)
     run.message(255, 0, 257)
+
+    # Bit 16 of the length alone, and an ESN whose increment carries out of bit 47 with bit 56 set
+    run.load(120, run.new_row(120, 5))
+    run.load(121, run.new_row(121, 1, esn=0x01FF_FFFF_FFFF_FFFE))
+    run.segment()
+    run.message(120, 1, 65536)
+    run.message(121, 0, 1000, 1)
+    run.message(121, 1, 300)
     return run
 
 

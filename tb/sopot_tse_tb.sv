@@ -923,6 +923,12 @@ module sopot_tse_tb;
     wait_error(MTU_ERROR);
     clear_errors();
     wait_error(32'h0);
+
+    // A 65,536-byte message, then an ESN carry into bits 63:48
+    load_row(8, 1'b1);
+    load_row(9, 1'b1);
+    release_segment(2);
+    wait_segment(2, 60000);
   endtask
 
   task automatic register_checks();
@@ -1157,6 +1163,30 @@ module sopot_tse_tb;
     wait_cycles(draw(0, 200));
   endtask
 
+  task automatic hold_egress_beat();
+    int waited;
+    egress_hold = 1'b1;
+    waited = 0;
+    while (!(egr_tvalid && !egr_tready) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(egr_tvalid && !egr_tready))
+      fail("no beat waiting on the stopped egress");
+  endtask
+
+  task automatic check_egress_reset();
+    @(negedge rst_n);
+    #(0.05 * period_ns);
+    if (egr_tvalid)
+      fail("egr_tvalid still high after rst_n fell");
+    while (!rst_n) begin
+      @(egr_tvalid or rst_n);
+      if (egr_tvalid && !rst_n)
+        fail("egr_tvalid rose in core reset");
+    end
+  endtask
+
   task automatic run_core_reset();
     realtime phase;
     for (int row = 0; row < 3; row++)
@@ -1165,8 +1195,16 @@ module sopot_tse_tb;
     wait_error(EARLY_TLAST);
     wait_mid_traffic();
 
-    // The first request after the reset is offered all through it
-    core_reset(1, draw(0, 1000) * period_ns / 1000.0, 1'b1);
+    // The first request after the reset is offered all through it. Egress is stopped with a beat
+    // waiting, and rst_n falls between clk edges, because egr_tvalid must drop with rst_n itself
+    // and not at the next edge.
+    hold_egress_beat();
+    @(posedge clk);
+    fork
+      core_reset(1, (0.1 + draw(0, 250) / 1000.0) * period_ns, 1'b1);
+      check_egress_reset();
+    join
+    egress_hold = 1'b0;
     expect_request_taken(segment_request(1), "core reset in traffic");
     wait_error(32'h0);
     wait_segment(1, 5000);
