@@ -57,7 +57,7 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 1,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=lengths",
