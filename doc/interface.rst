@@ -215,22 +215,22 @@ read-only register, and any write to a staging register or ``COMMAND`` while
 write with neither bit set does nothing and gets no error. Reserved register
 bits read as zero.
 
-======= =========== ====== ===================================================
-Offset  Name        Access Content
-======= =========== ====== ===================================================
-0x000   ``ID``      RO     0x54534501
-0x004   ``STATUS``  RO     bit 0 BUSY, bit 1 CORE_RESET (core in reset)
-0x008   ``ERROR``   RW1C   sticky errors, below
-0x010   ``ROW_QP``  RW     bits 7:0, the queue pair that a commit writes
-0x014   ``ROW_MASK`` RW    bits 4:0, which tables a commit writes, below
-0x018   ``COMMAND`` WO     bit 0 COMMIT, bit 1 CLEAR_ERRORS, reads as 0
-0x020   ``KEY0-7``  WO     ``KEYi`` holds key bits ``32i+31:32i``, reads as 0
-0x040   ``HKEY0-3`` WO     ``HKEYi`` holds hash subkey bits ``32i+31:32i``
-0x050   ``ESN_LO``  RW     ESN bits 31:0
-0x054   ``ESN_HI``  RW     ESN bits 63:32
-0x058   ``SALT``    RW     the 32-bit salt of the IV
-0x05C   ``QPCFG``   RW     bits 23:0 destination QP, bits 26:24 MTU code
-======= =========== ====== ===================================================
+======= ============ ====== ===================================================
+Offset  Name         Access Content
+======= ============ ====== ===================================================
+0x000   ``ID``       RO     0x54534501
+0x004   ``STATUS``   RO     bit 0 BUSY, bit 1 CORE_RESET (core in reset)
+0x008   ``ERROR``    RW1C   sticky errors, below
+0x010   ``ROW_QP``   RW     bits 7:0, the queue pair that a commit writes
+0x014   ``ROW_MASK`` RW     bits 4:0, which tables a commit writes, below
+0x018   ``COMMAND``  WO     bit 0 COMMIT, bit 1 CLEAR_ERRORS, reads as 0
+0x020   ``KEY0-7``   WO     ``KEYi`` holds key bits ``32i+31:32i``, reads as 0
+0x040   ``HKEY0-3``  WO     ``HKEYi`` holds hash subkey bits ``32i+31:32i``
+0x050   ``ESN_LO``   RW     ESN bits 31:0
+0x054   ``ESN_HI``   RW     ESN bits 63:32
+0x058   ``SALT``     RW     the 32-bit salt of the IV
+0x05C   ``QPCFG``    RW     bits 23:0 destination QP, bits 26:24 MTU code
+======= ============ ====== ===================================================
 
 The key is the 256-bit AES key read as one number, so its first byte is bit
 255:248. The hash subkey is H = AES(K, 0) as one 128-bit number, first byte in

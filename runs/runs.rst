@@ -20,4 +20,5 @@ uncommitted RTL state, as their records say. T2b's hold figure is the worst
 hold slack at FF before hold repair.
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
-:doc:`t2b_clock_tree_trial`, :doc:`t3_placement`.
+:doc:`t2b_clock_tree_trial`, :doc:`t3_placement`. Mutant survivors and the tests that answer them:
+:doc:`mutants`.

@@ -5,21 +5,21 @@ The first synthesis of the whole block, with two round units, at commit
 ``be75a8c`` (RTL) and ``0decd08`` (flow). Yosys mapped it to the ASAP7 LVT
 and RVT libraries at SS, with hierarchy kept for the per-unit count.
 
-================================ ============ ===========
-Unit                             Cells        Planned
-================================ ============ ===========
-``u_keystream`` with 2 round units 30,647     21,000
-of which each ``tse_aes_round``  about 10,100 9,000
-``u_ghash``                      16,976       10,000
-``u_segmenter``                  7,515        4,000
-``u_req_intake``                 7,370        2,500
-``u_egress`` with ``tse_icrc``   6,120        3,500
-``u_ctx_file``                   5,666        5,000
-``u_qp_tables`` with wrappers    3,436        1,100
-``u_apb_regs``                   2,436        3,500
-``u_cipher``                     1,696        1,500
-whole block                      81,505       52,000
-================================ ============ ===========
+================================== ============ =======
+Unit                               Cells        Planned
+================================== ============ =======
+``u_keystream`` with 2 round units 30,647       21,000
+of which each ``tse_aes_round``    about 10,100 9,000
+``u_ghash``                        16,976       10,000
+``u_segmenter``                    7,515        4,000
+``u_req_intake``                   7,370        2,500
+``u_egress`` with ``tse_icrc``     6,120        3,500
+``u_ctx_file``                     5,666        5,000
+``u_qp_tables`` with wrappers      3,436        1,100
+``u_apb_regs``                     2,436        3,500
+``u_cipher``                       1,696        1,500
+whole block                        81,505       52,000
+================================== ============ =======
 
 The netlist holds 12,076 flops and 16,241 um2 of cells and macros, of which
 about 10,730 um2 is standard cells.

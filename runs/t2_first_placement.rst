@@ -16,13 +16,13 @@ The first attempt stopped in its own check::
 The buffers that repair adds join no supply net until ``global_connect`` runs,
 so the place stage now calls it after legalization. The rerun gave:
 
-========================= ===================== ==========================
-Figure                    After ``repair_design`` After detailed placement
-========================= ===================== ==========================
-WNS at SS                 -643.0 ps             -18.8 ps
-TNS at SS                 -482.8 ns             -0.55 ns
-Failing endpoints         2,919                 58 (at ``repair_timing``'s end)
-========================= ===================== ==========================
+================= ======================= ====================================
+Figure            After ``repair_design`` After detailed placement
+================= ======================= ====================================
+WNS at SS         -643.0 ps               -18.8 ps
+TNS at SS         -482.8 ns               -0.55 ns
+Failing endpoints 2,919                   58 (at the end of ``repair_timing``)
+================= ======================= ====================================
 
 The design holds 89,406 placed cells (LVT 84,477, RVT 1,731, SLVT 3,198, an
 SLVT share of 3.6%) in 18,627 um2, 54% of the core. The context-file port
