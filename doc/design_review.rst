@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-and a second reading of the plan added cases S1 to S4. Each row gives the
-case that broke the plan, the fix that the plan and the specification now
-carry, and the test or run that covers it. Bench runs are named by their
-``+test`` argument (see the testbench section of the plan).
+The table holds the faults found in the plan before design work began
+(R1 to R12) and in a second reading of it (S1 to S4). Each row gives the case
+that broke the plan, the fix that the plan and the specification now carry,
+and the test or run that covers it. Bench runs are named by their plusargs,
+as the design description lists them.
 
 .. list-table::
    :header-rows: 1
