@@ -79,5 +79,5 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `flow/` | the Tcl flow, one script per stage |
 | `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | the plan, the interface and the design review |
+| `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
