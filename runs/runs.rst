@@ -22,3 +22,7 @@ hold slack at FF before hold repair.
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t2b_clock_tree_trial`, :doc:`t3_placement`. Mutant survivors and the tests that answer them:
 :doc:`mutants`.
+
+``layout.png`` is drawn by ``flow/image.py`` from the T3 placed DEF, and
+``t3_worst_paths.txt`` and ``t3_ctx_port_slack.txt`` are excerpts of
+``report_checks`` and ``scripts/ctx_port_slack.tcl`` on the T3 database.
