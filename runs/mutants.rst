@@ -24,7 +24,7 @@ hand and failed there, and all twelve bench runs pass on the real RTL. The
 register loads only on a transfer. It became visible once the register loads
 on every ready cycle, and the idle-cycle cases catch it there.
 
-The run of the check on commit ``8d90fee`` (the bench with these cases)
+The run of the check on commit ``a22d229`` (the bench with these cases)
 caught 28 of the 30 mutants over all modules and 19 of the 20 in control
 logic. It still lists the bit-16 mutant, now as survivor 25 in the logic of
 ``u_req_intake.round_up_q``. The intake computes the round-up bit once for
