@@ -206,27 +206,40 @@ module tse_egress (
       beat_variant_q <= 3'b000;
       beat_bytes_q <= 5'd0;
       if (fetch_header) begin
-        beat_kind_q <= BEAT_HEADER;
         beat_data_q <= header_data;
         beat_keep_q <= header_end ? 16'h0FFF : 16'hFFFF;
         beat_words_q <= header_end ? 3'd3 : 3'd4;
         beat_variant_q <= {index_q == 3'd3, index_q == 3'd2, index_q == 3'd0};
       end else if (fetch_cipher) begin
-        beat_kind_q <= BEAT_CIPHER;
         beat_data_q <= ct_data;
         beat_keep_q <= {{4{cipher_words > 3'd3}}, {4{cipher_words > 3'd2}},
                         {4{cipher_words > 3'd1}}, {4{cipher_words > 3'd0}}};
         beat_words_q <= cipher_words;
         beat_bytes_q <= ct_bytes;
       end else if (fetch_tag) begin
-        beat_kind_q <= BEAT_TAG;
         beat_data_q <= tag_beat;
         beat_keep_q <= 16'hFFFF;
         beat_words_q <= 3'd4;
       end else if (fetch_icrc) begin
-        beat_kind_q <= BEAT_ICRC;
         beat_keep_q <= 16'h000F;
         beat_words_q <= 3'd0;
+      end
+    end
+  end
+
+  // The beat kind decodes egr_tlast, so it is reset to keep that output known
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_kind_q <= BEAT_HEADER;
+    end else if (fetch_free) begin
+      if (fetch_header) begin
+        beat_kind_q <= BEAT_HEADER;
+      end else if (fetch_cipher) begin
+        beat_kind_q <= BEAT_CIPHER;
+      end else if (fetch_tag) begin
+        beat_kind_q <= BEAT_TAG;
+      end else if (fetch_icrc) begin
+        beat_kind_q <= BEAT_ICRC;
       end
     end
   end

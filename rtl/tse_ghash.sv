@@ -398,6 +398,13 @@ module tse_ghash (
   assign done_valid = block_end & last_block_q;
   assign done_sel = sel_q;
 
+  // Digit schedule
+  digit_every_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(block_start || step_q[1] || step_q[2]) || (ghash_we && !step_q[0]));
+
+  held_block_starts_next: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(block_end && x_valid_q) || block_start);
+
   fetch_entry_matches_read: assert property (@(posedge clk) disable iff (!rst_n)
     !((fetch_aad && aad_last) || (fetch_ct_q && desc_pending)) || (sel_q == head_sel));
 
