@@ -24,7 +24,7 @@ define openroad_stage
 	@$(OPENROAD) -no_init -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan scan gpl place cts route finish eco image
+.PHONY: all synth floorplan scan gpl place cts grt route finish eco image
 .PHONY: floorplan-check slvt-check ctx-slack early test-flow-scripts clean-flow
 
 all: place
@@ -37,9 +37,10 @@ gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb $(BUILD)/reports/5_place.png
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/5_place.def
 cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/7_route.odb
-finish: $(BUILD)/8_finish.gds
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/8_eco.odb
+finish: $(BUILD)/9_finish.gds
 
 $(BUILD)/1_synth.v: flow/synth.tcl flow/setup.tcl $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(LOGS)
@@ -61,16 +62,19 @@ $(BUILD)/5_place.odb: flow/place.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD
 $(BUILD)/6_cts.odb: flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/5_place.odb
 	$(call openroad_stage,flow/cts.tcl,6_cts)
 
-$(BUILD)/7_route.odb: flow/route.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_cts.odb
+$(BUILD)/7_grt.odb: flow/grt.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_cts.odb
+	$(call openroad_stage,flow/grt.tcl,7_grt)
+
+$(BUILD)/7_route.odb: flow/route.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/7_grt.odb
 	$(call openroad_stage,flow/route.tcl,7_route)
 
-$(BUILD)/8_finish.gds: flow/finish.tcl flow/gds.py $(FLOW_COMMON) $(BUILD)/7_route.odb
-	$(call openroad_stage,flow/finish.tcl,8_finish)
-	@echo "klayout flow/gds.py -> $(LOGS)/8_gds.log"
-	@$(PYTHON_EXE) flow/gds.py $(BUILD)/8_finish.def $(BUILD)/8_finish.gds > $(LOGS)/8_gds.log 2>&1 || { tail -25 $(LOGS)/8_gds.log; exit 1; }
+$(BUILD)/8_eco.odb: flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/7_route.odb
+	$(call openroad_stage,flow/eco.tcl,8_eco)
 
-$(BUILD)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(BUILD)/7_route.odb
-	$(call openroad_stage,flow/eco.tcl,9_eco)
+$(BUILD)/9_finish.gds: flow/finish.tcl flow/gds.py $(FLOW_COMMON) $(BUILD)/8_eco.odb
+	$(call openroad_stage,flow/finish.tcl,9_finish)
+	@echo "klayout flow/gds.py -> $(LOGS)/9_gds.log"
+	@$(PYTHON_EXE) flow/gds.py $(BUILD)/9_finish.def $(BUILD)/9_finish.gds > $(LOGS)/9_gds.log 2>&1 || { tail -25 $(LOGS)/9_gds.log; exit 1; }
 
 image: $(BUILD)/reports/5_place.png
 
@@ -119,5 +123,102 @@ signoff-function:
 signoff-early: $(BUILD)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
+# Own checks on the final database
+# Insertion delay is read at SS, TT and FF. The flow extracts SS and FF, and
+# TT reads the SS wires, since the extraction rules are the same.
+FINAL := $(BUILD)/9_finish
+FINAL_SPEF_ss := $(BUILD)/8_eco_ss.spef
+FINAL_SPEF_tt := $(BUILD)/8_eco_ss.spef
+FINAL_SPEF_ff := $(BUILD)/8_eco_ff.spef
+
+.PHONY: insertion insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final own-checks signoff
+
+insertion: insertion-ss insertion-tt insertion-ff
+
+insertion-%: $(FINAL).gds
+	@INS_DB=$(abspath $(FINAL)).odb INS_CORNER=$* INS_SPEF=$(abspath $(FINAL_SPEF_$*)) \
+		$(OPENROAD) -no_init -exit scripts/clock_insertion.tcl > $(BUILD)/reports/insertion_$*.txt 2>&1; \
+		status=$$?; grep -E "sinks|clock_insertion|Error" $(BUILD)/reports/insertion_$*.txt; exit $$status
+
+ctx-slack-final: $(FINAL).gds
+	@CTX_DB=$(abspath $(FINAL)).odb CTX_SPEF=$(abspath $(FINAL_SPEF_ss)) CTX_CLOCK_TREE=1 \
+		$(OPENROAD) -no_init -exit scripts/ctx_port_slack.tcl > $(BUILD)/reports/ctx_port_slack_final.txt 2>&1; \
+		status=$$?; grep -E "slack|ctx_port_slack|Error" $(BUILD)/reports/ctx_port_slack_final.txt; exit $$status
+
+slvt-final: $(FINAL).gds
+	$(PYTHON) scripts/slvt_share.py $(FINAL).def
+
+# Every own check runs, and the target fails if any of them failed
+OWN_CHECKS := insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final scan-sim-final reset-x floorplan-check
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# The whole sign-off from a clean checkout: the flow to GDS, the views,
+# the sign-off command and the own checks
+signoff: $(FINAL).gds views
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
 # Continuous integration: model, bench and flow through global placement
 ci: test-model test-flow-scripts signoff-function gpl floorplan-check signoff-early
+
+# Four-state reset check
+# The bad case runs first and must be caught, so a check that cannot fail is noticed.
+RESET_X_BUILD ?= build/reset_x
+
+.PHONY: reset-x
+
+reset-x:
+	$(PYTHON) scripts/reset_x_sim.py --build $(RESET_X_BUILD) \
+		--case tests/cases/reset_x/skid_valid_unreset --expect-x egr_tvalid
+	$(PYTHON) scripts/reset_x_sim.py --build $(RESET_X_BUILD)
+
+# Hand-off views
+# Every view needs a routed database, and a session stops on one that is not.
+# views-estimate writes the same views from a placed database with estimated
+# parasitics, into a folder of its own and without GDS or SPEF, for trials.
+VIEWS_DB ?= $(BUILD)/9_finish.odb
+VIEWS_DIR := $(BUILD)/views
+VIEWS_ESTIMATE_DIR := $(BUILD)/views_estimate
+VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) constraints/func.sdc $(VIEWS_DB)
+
+.PHONY: views views-estimate
+
+views: $(VIEWS_DIR)/sopot_tse.lef $(VIEWS_DIR)/sopot_tse.gds
+views-estimate: $(VIEWS_ESTIMATE_DIR)/sopot_tse.lef
+
+# Runs one view session into its log: corner (none for the block views), folder, parasitics, log
+define views_session
+	@mkdir -p $(LOGS)
+	@echo "openroad flow/views.tcl -> $(LOGS)/$(4).log"
+	@VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(2)) VIEWS_CORNER=$(1) VIEWS_PARASITICS=$(3) \
+		VIEWS_SDC=$(abspath $(BUILD))/func_model.sdc \
+		$(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/$(4).log 2>&1 || { rm -f $@; tail -25 $(LOGS)/$(4).log; exit 1; }
+endef
+
+# The timing models are written without the port drivers of func.sdc, because
+# the model would otherwise count the driver's delay into every input arc.
+$(BUILD)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(BUILD)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# The finish stage writes its database along with the GDS
+$(BUILD)/9_finish.odb: $(BUILD)/9_finish.gds ;
+
+$(VIEWS_DIR)/sopot_tse_%.lib: $(VIEWS_INPUTS) $(BUILD)/func_model.sdc
+	$(call views_session,$*,$(VIEWS_DIR),extract,views_$*)
+
+$(VIEWS_DIR)/sopot_tse.lef: $(VIEWS_INPUTS) $(VIEWS_DIR)/sopot_tse_ss.lib $(VIEWS_DIR)/sopot_tse_ff.lib
+	$(call views_session,,$(VIEWS_DIR),extract,views)
+
+$(VIEWS_DIR)/sopot_tse.gds: $(BUILD)/9_finish.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_ESTIMATE_DIR)/sopot_tse_%.lib: $(VIEWS_INPUTS) $(BUILD)/func_model.sdc
+	$(call views_session,$*,$(VIEWS_ESTIMATE_DIR),estimate,views_estimate_$*)
+
+$(VIEWS_ESTIMATE_DIR)/sopot_tse.lef: $(VIEWS_INPUTS) $(VIEWS_ESTIMATE_DIR)/sopot_tse_ss.lib $(VIEWS_ESTIMATE_DIR)/sopot_tse_ff.lib
+	$(call views_session,,$(VIEWS_ESTIMATE_DIR),estimate,views_estimate)

@@ -1,12 +1,15 @@
 # Fill, final views and the DEF for the GDS merge
 source [file join [file dirname [info script]] lib.tcl]
-load_stage 7_route
+load_stage 8_eco
 
-filler_placement {DECAP* FILLER*}
+# Fill
+# Plain fillers only, because decap cells added after routing can break
+# the spacing to the wires above them.
+filler_placement {FILLER*}
 global_connect
 check_placement -verbose
 check_supply_connections
 
-write_stage 8_finish
-write_def [stage_path 8_finish def]
-write_verilog [stage_path 8_finish v]
+write_stage 9_finish
+write_def [stage_path 9_finish def]
+write_verilog [stage_path 9_finish v]

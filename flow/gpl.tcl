@@ -11,6 +11,11 @@ source $flow_dir/stitch.tcl
 check_constraints 4_gpl
 place_io
 
+# Context-file field banks
+if {[info exists ::env(BANK_REGIONS)]} {
+    source $flow_dir/banks.tcl
+}
+
 # The timing-driven passes only weight nets here, because the resizer changes
 # they would keep are slow at this size and the place stage repairs anyway.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density

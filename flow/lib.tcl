@@ -86,6 +86,13 @@ proc read_constraints {{mode func}} {
     }
 }
 
+# The flow repairs with the test pins free, so that the scan enable gets a
+# buffer tree and the shift paths get hold repair. Sign-off holds them by
+# case analysis in each mode.
+proc free_test_pins {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 # Asynchronous inputs carry a set_max_delay instead of an input delay, so the
 # input delay check is left to the port budgets.
 proc check_constraints {stage} {

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage 4_gpl
 set_parasitic_estimates
 read_constraints func
+free_test_pins
 set_repair_dont_use
 estimate_parasitics -placement
 

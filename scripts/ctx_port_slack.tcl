@@ -14,8 +14,16 @@ if {[info exists ::env(CTX_NETLIST)]} {
     read_db [expr {[info exists ::env(CTX_DB)] ? $::env(CTX_DB) : [stage_path 5_place]}]
     read_corners
     set_parasitic_estimates
+    # With a clock tree the port budgets count from its mean arrival
+    if {[info exists ::env(CTX_CLOCK_TREE)]} {
+        set ::clock_tree_built 1
+    }
     read_constraints func
-    estimate_parasitics -placement
+    if {[info exists ::env(CTX_SPEF)]} {
+        read_spef -corner $setup_corner $::env(CTX_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # Ports
@@ -52,6 +60,7 @@ proc field_pins {fields} {
 }
 
 set missing {}
+set negative {}
 dict for {port spec} $ports {
     set nets [port_nets [dict get $spec nets]]
     set arguments [list -through $nets]
@@ -73,6 +82,9 @@ dict for {port spec} $ports {
         continue
     }
     set path [lindex $paths 0]
+    if {[$path slack] < 0} {
+        lappend negative $port
+    }
     puts [format "%s worst setup slack %7.1f ps, %s to %s" $port [sta::time_sta_ui [$path slack]] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -80,3 +92,8 @@ if {[llength $missing]} {
     puts "ctx_port_slack: FAIL, not found: [join $missing {, }]"
     exit 1
 }
+if {[llength $negative]} {
+    puts "ctx_port_slack: FAIL, negative setup slack on [join $negative {, }]"
+    exit 1
+}
+puts "ctx_port_slack: PASS, every port has positive setup slack at $setup_corner"

@@ -4,7 +4,7 @@ patience = 4
 
 # The final stage of the flow; -D stage=5_place judges an earlier database
 [vars]
-stage = "8_finish"
+stage = "9_finish"
 
 [files]
 synth = "build/sopot_tse/1_synth.v"
@@ -38,6 +38,26 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 
 [power]
 mode = "func"
+# Feed points
+# The chip's grid runs above the block with straps 43.2 um apart in both
+# directions, two of the block's strap pitches. It drops a via stack onto the
+# block's M9 strap of the same rail wherever two of its straps cross, so the
+# points stand on every other M8 and M9 crossing of each rail, and the VSS
+# array sits between the VDD points.
+sources.VDD = [
+    ["M9", 7.36, 28.96], ["M9", 7.36, 72.16], ["M9", 7.36, 115.36], ["M9", 7.36, 158.56],
+    ["M9", 50.56, 28.96], ["M9", 50.56, 72.16], ["M9", 50.56, 115.36], ["M9", 50.56, 158.56],
+    ["M9", 93.76, 28.96], ["M9", 93.76, 72.16], ["M9", 93.76, 115.36], ["M9", 93.76, 158.56],
+    ["M9", 136.96, 28.96], ["M9", 136.96, 72.16], ["M9", 136.96, 115.36], ["M9", 136.96, 158.56],
+    ["M9", 180.16, 28.96], ["M9", 180.16, 72.16], ["M9", 180.16, 115.36], ["M9", 180.16, 158.56],
+]
+sources.VSS = [
+    ["M9", 25.76, 25.76], ["M9", 25.76, 68.96], ["M9", 25.76, 112.16], ["M9", 25.76, 155.36],
+    ["M9", 68.96, 25.76], ["M9", 68.96, 68.96], ["M9", 68.96, 112.16], ["M9", 68.96, 155.36],
+    ["M9", 112.16, 25.76], ["M9", 112.16, 68.96], ["M9", 112.16, 112.16], ["M9", 112.16, 155.36],
+    ["M9", 155.36, 25.76], ["M9", 155.36, 68.96], ["M9", 155.36, 112.16], ["M9", 155.36, 155.36],
+    ["M9", 198.56, 25.76], ["M9", 198.56, 68.96], ["M9", 198.56, 112.16], ["M9", 198.56, 155.36],
+]
 
 # Scan ports
 # Every chain shifts into and out of the block at the scan clock; in function
