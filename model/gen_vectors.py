@@ -37,7 +37,7 @@ MAX_GAP = 15
 NOT_SWITCHED = 0xFFFF
 
 # Array sizes of the bench
-LIMITS = {"rows": 64, "requests": 256, "payload": 8192, "records": 1024, "beats": 8192,
+LIMITS = {"rows": 64, "requests": 256, "payload": 16384, "records": 1024, "beats": 16384,
           "segments": 31, "marks": 8, "alternatives": 32}
 
 
@@ -302,6 +302,14 @@ def lengths():
     run.message(120, 1, 65536)
     run.message(121, 0, 1000, 1)
     run.message(121, 1, 300)
+
+    # Bit 16 alone at MTU codes 1 and 2. The intake rounds up separately for every code, and
+    # the aba run carries codes 3 and 4 because a 65,536-byte message takes about 30,000 cycles.
+    run.load(122, run.new_row(122, 1))
+    run.load(123, run.new_row(123, 2))
+    run.segment()
+    run.message(122, 0, 65536)
+    run.message(123, 1, 65536)
     return run
 
 
@@ -452,6 +460,13 @@ def aba():
                               (9, 0, 600), (9, 1, 0), (7, 0, 16), (9, 0, 1), (7, 1, 520),
                               (7, 0, 2), (9, 0, 3), (7, 1, 4)):
         run.message(qp, write, length)
+
+    # Bit 16 of the length alone at MTU codes 3 and 4, kept here to hold the lengths run short
+    run.load(11, run.new_row(11, 3))
+    run.load(12, run.new_row(12, 4))
+    run.segment()
+    run.message(11, 1, 65536)
+    run.message(12, 0, 65536)
     return run
 
 

@@ -12,7 +12,7 @@ Survivor (file, mutant)                                  Seen on     Answer
 ``tse_cipher``: ``discard`` stuck at 1                   ``be75a8c`` ``tlast`` run: idle cycles among the dropped beats of a late ``pay_tlast``
 ``tse_apb_regs``: ``cmd_commit_q`` hold path at 0        ``be75a8c`` ``rekey`` run: commits held back by an open lookup, and ``CLEAR_ERRORS``-only commands
 ``tse_egress``: ``egr_tvalid`` without its reset gate    ``0faec6e`` core reset run: ``rst_n`` falls between edges with a beat waiting
-``tse_req_intake``: bit 16 of the zero-length test       ``0faec6e`` ``lengths`` run: a message of exactly 65,536 bytes
+``tse_req_intake``: bit 16 of the zero-length test       ``0faec6e`` ``lengths`` and ``aba`` runs: a message of exactly 65,536 bytes at every MTU code
 ``tse_req_intake``: ``esn_q[56]`` in the upper increment ``0faec6e`` ``lengths`` run: an ESN that carries out of bit 47
 ``tse_keystream``: a round unit's clock-gate enable      both        none, the gate only opens more often, which no port shows
 ``tse_clock_gate``: ``SE`` of the tag FIFO gate inverted ``0faec6e`` none, in function the gate is then always open
@@ -29,6 +29,31 @@ caught 28 of the 30 mutants over all modules and 19 of the 20 in control
 logic. It still lists the bit-16 mutant, now as survivor 25 in the logic of
 ``u_req_intake.round_up_q``. The intake computes the round-up bit once for
 each of the five MTU codes, and the drawn mutant sits in a copy that the new
-65,536-byte message at MTU 4,096 does not use. It stays open until the bench
-sends a 65,536-byte message at every MTU code. The run's other survivors are
+65,536-byte message at MTU 4,096 does not use. The run's other survivors are
 the two clock-gate enables above.
+
+The bench now sends a 65,536-byte message at every MTU code. Codes 1 and 2 are
+in the ``lengths`` run beside the message at code 5, and codes 3 and 4 are in
+the ``aba`` run. Each of these messages takes about 30,000 cycles at the rate
+of the round units, and all five in one run would bring it close to its limit
+of three seconds.
+
+We applied the mutant by hand to a copy of the RTL of ``fc9290a``, with
+``length_q[16]`` held at 0 in the zero test of one copy at a time, and ran
+``lengths`` and ``aba`` on it. The run that holds the copy's 65,536-byte
+message fails in every case. Its last packet comes without AckReq and is
+followed by a packet that the vectors do not have. All twelve runs pass on the
+unchanged RTL.
+
+==== ======== ===================== =====================
+Copy MTU code ``lengths`` run       ``aba`` run
+==== ======== ===================== =====================
+0    1        fail, 12 errors       pass
+1    2        fail, 9 errors        pass
+2    3        pass                  fail, 12 errors
+3    4        pass                  fail, 9 errors
+4    5        fail, 12 errors       pass
+==== ======== ===================== =====================
+
+The ``mutants`` check has not been run on this bench yet, so it has not
+confirmed that survivor 25 is caught.

@@ -8,9 +8,9 @@ module sopot_tse_tb;
   // Vector array sizes, matched by model/gen_vectors.py
   localparam int MAX_ROWS = 64;
   localparam int MAX_REQUESTS = 256;
-  localparam int MAX_PAYLOAD = 8192;
+  localparam int MAX_PAYLOAD = 16384;
   localparam int MAX_RECORDS = 1024;
-  localparam int MAX_BEATS = 8192;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 31;
   localparam int MAX_MARKS = 8;
   localparam int MAX_ALTERNATIVES = 32;
@@ -929,6 +929,12 @@ module sopot_tse_tb;
     load_row(9, 1'b1);
     release_segment(2);
     wait_segment(2, 60000);
+
+    // 65,536 bytes at MTU codes 1 and 2
+    load_row(10, 1'b1);
+    load_row(11, 1'b1);
+    release_segment(3);
+    wait_segment(3, 80000);
   endtask
 
   task automatic register_checks();
@@ -1140,6 +1146,12 @@ module sopot_tse_tb;
     load_row(1, 1'b1);
     release_segment(0);
     wait_segment(0, 20000);
+
+    // 65,536 bytes at MTU codes 3 and 4
+    load_row(2, 1'b1);
+    load_row(3, 1'b1);
+    release_segment(1);
+    wait_segment(1, 80000);
   endtask
 
   task automatic run_variant();
