@@ -222,3 +222,16 @@ $(VIEWS_ESTIMATE_DIR)/sopot_tse_%.lib: $(VIEWS_INPUTS) $(BUILD)/func_model.sdc
 
 $(VIEWS_ESTIMATE_DIR)/sopot_tse.lef: $(VIEWS_INPUTS) $(VIEWS_ESTIMATE_DIR)/sopot_tse_ss.lib $(VIEWS_ESTIMATE_DIR)/sopot_tse_ff.lib
 	$(call views_session,,$(VIEWS_ESTIMATE_DIR),estimate,views_estimate)
+
+# Scan shift simulation
+SCAN_DESIGN ?= $(BUILD)/5_place.odb
+
+.PHONY: scan-sim
+
+scan-sim: $(SCAN_DESIGN)
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_DESIGN) --work $(BUILD)/scan_sim
+
+# The same shift through the final netlist
+.PHONY: scan-sim-final
+scan-sim-final: $(FINAL).gds
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL).odb --work $(BUILD)/scan_sim_final
