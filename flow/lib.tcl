@@ -86,11 +86,17 @@ proc read_constraints {{mode func}} {
     }
 }
 
-# The flow repairs with the test pins free, so that the scan enable gets a
-# buffer tree and the shift paths get hold repair. Sign-off holds them by
-# case analysis in each mode.
+# The flow repairs with the scan enable free, so that it gets a buffer tree
+# and the shift paths get hold repair. Sign-off holds it by case analysis in
+# each mode, where it is static, so its own paths are held only to the shift
+# period here. test_mode stays off, because it reaches only the reset
+# synchronizers.
 proc free_test_pins {} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_input_delay -clock clk 0 $scan_enable
+    set_max_delay 10000 -ignore_clock_latency -from $scan_enable
+    set_false_path -hold -from $scan_enable
 }
 
 # Asynchronous inputs carry a set_max_delay instead of an input delay, so the

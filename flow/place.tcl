@@ -4,6 +4,7 @@ load_stage 4_gpl
 set_parasitic_estimates
 read_constraints func
 free_test_pins
+check_constraints 5_place
 set_repair_dont_use
 estimate_parasitics -placement
 
@@ -24,7 +25,6 @@ global_connect
 check_placement -verbose
 check_macros
 check_supply_connections
-check_constraints 5_place
 
 estimate_parasitics -placement
 report_stage 5_place
