@@ -25,7 +25,7 @@ define openroad_stage
 endef
 
 .PHONY: all synth floorplan scan gpl place cts grt route finish eco image
-.PHONY: floorplan-check slvt-check ctx-slack early test-flow-scripts clean-flow
+.PHONY: floorplan-check slvt-check ctx-slack early test-own-checks clean-flow
 
 all: place
 
@@ -98,8 +98,8 @@ ctx-slack: $(BUILD)/5_place.odb
 early: $(BUILD)/4_gpl.odb
 	signoff run signoff/sopot_tse.toml --early $(BUILD)/4_gpl.odb
 
-test-flow-scripts:
-	$(PYTHON) -m pytest -q tests/test_flow_scripts.py
+test-own-checks:
+	$(PYTHON) -m pytest -q tests/test_own_checks.py
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -162,7 +162,7 @@ signoff: $(FINAL).gds views
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # Continuous integration: model, bench and flow through global placement
-ci: test-model test-flow-scripts signoff-function gpl floorplan-check signoff-early
+ci: test-model test-own-checks reset-x signoff-function gpl floorplan-check signoff-early
 
 # Four-state reset check
 # The bad case runs first and must be caught, so a check that cannot fail is noticed.

@@ -1,4 +1,4 @@
-"""Each check script of the flow run on its own bad inputs under tests/cases/flow."""
+"""Each own check script run on its bad inputs under tests/cases."""
 import os
 import shutil
 import subprocess
@@ -6,7 +6,7 @@ import sys
 
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, "tests", "cases", "flow")
+CASES = os.path.join(ROOT, "tests", "cases", "own_checks")
 
 
 def run(arguments, **environment):
@@ -51,3 +51,32 @@ def test_ctx_port_slack_fails_without_context_file(tmp_path):
                        CTX_SDC=os.path.join(CASES, "ctx_missing.sdc"), BUILD_DIR=str(tmp_path))
     assert code == 1
     assert "ctx_port_slack: FAIL, not found: W0" in output
+
+
+SCAN_CASES = os.path.join(ROOT, "tests", "cases", "scan")
+
+
+def scan_shift(case, tmp_path):
+    return run([sys.executable, "scripts/scan_shift_sim.py", os.path.join(SCAN_CASES, case),
+                "--simulator", "icarus", "--work", str(tmp_path)])
+
+
+def test_scan_shift_passes_good_chains(tmp_path):
+    code, output = scan_shift("chains_good.v", tmp_path)
+    assert code == 0, output
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    code, output = scan_shift("broken_si.v", tmp_path)
+    assert code == 1
+    assert "chain 5 breaks after position 1" in output
+
+
+def test_scan_shift_fails_on_crossed_outputs(tmp_path):
+    code, output = scan_shift("crossed_outputs.v", tmp_path)
+    assert code == 1
+
+
+def test_scan_shift_fails_with_scan_enable_low(tmp_path):
+    code, output = scan_shift("scan_enable_low.v", tmp_path)
+    assert code == 1

@@ -61,7 +61,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, flow-script tests, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check and `signoff --early`, about 45 minutes on eight threads |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check and `signoff --early`, about 45 minutes on eight threads |
 | `make place` | synthesis, floorplan, scan, global and detailed placement into `build/sopot_tse` |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
@@ -74,7 +74,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `rtl/` | SystemVerilog, one module per file, top `sopot_tse` |
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the Python reference model and the vector generator |
-| `tests/` | model tests, flow-script tests and their cases |
+| `tests/` | model tests, tests of the own checks and their cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow, one script per stage |
 | `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack |
