@@ -212,12 +212,49 @@ request pins are spread. Payload pins are on the west edge and egress pins on
 the east edge, both above the SRAM row. APB, clocks, resets and scan pins are
 on the south edge.
 
-The clock enters at the middle of the south edge. The tree uses LVT buffers
-and upper-layer wiring on its trunk, aiming at 300 ps of insertion at SS, so
-that 50 ps of the 350 ps cap is left for routing. The grid has M1 and M2
-rails, M5 and M6 straps that reach the SRAMs' M4 supply stripes, and the main
-mesh on M8 and M9, whose straps are the block's supply pins. Signals stay on
-M1 to M7.
+The plan puts each field bank of the context file beside its main user: the
+GHASH bank beside GHASH, the counter bank beside the keystream scheduler and
+the ICRC bank beside egress. The global placer of this flow stops on any
+region (T4 in the runs record), so the banks are placed by timing alone, as
+the other cells are. In T3 that put the GHASH bank 10 um from GHASH and the
+ICRC bank beside egress, and the counter bank between the scheduler and the
+segmenter, which both write it.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge, between the second and
+third SRAM columns. The buffers that the port feeds are moved next to the
+pin, because the port's own driver (a BUFx4, set by the specification) would
+otherwise take about 50 ps into the trunk wire. The tree is built of LVT
+buffers from BUFx4 to BUFx16f, on M4 to M7. The five clock gates are the
+kit's LVT ICG of twice the drive, and the tree builder balances their
+branches against the ungated flops. The SRAM clock pins are taken off the
+net before the tree is built and each gets a buffer of its own, fed from the
+net ahead of its nearest leaf buffer, so an SRAM is clocked at the flops'
+latency instead of on a macro tree of its own, which arrived 100 ps early
+and cost 10,000 hold buffers on the SRAM pins in the first trial.
+
+Insertion delay is read by our own script at SS, TT and FF, to every flop
+and SRAM clock pin, and must stay under 350 ps. With estimated wires the
+tree reads 259 to 335 ps at SS, which leaves 15 ps for routing instead of
+the 50 ps we aimed at.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that reach the SRAMs' M4
+supply stripes, and the main mesh on M8 and M9 (1.6 um straps at a 21.6 um
+pitch), whose straps are the block's supply pins. Signals stay on M1 to M7.
+
+For the IR-drop analysis we assume that the chip feeds the block from a grid
+above it whose straps run 43.2 um apart in both directions, two of the
+block's strap pitches, with a via stack down to the block's M9 strap of the
+same rail wherever two of them cross. That gives 20 feed points per rail, on
+every other M8 and M9 crossing of that rail, with the VSS points between
+the VDD points. Feeding every strap along its whole length would read a drop
+that no chip delivers. The SRAMs count at the specification's estimates
+(3.0 mW for a 256x128 macro, 1.8 mW for a 256x64 macro).
 
 Timing budget at SS
 -------------------
