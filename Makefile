@@ -124,24 +124,22 @@ signoff-early: $(BUILD)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # Own checks on the final database
-# Insertion delay is read at SS, TT and FF. The flow extracts SS and FF, and
-# TT reads the SS wires, since the extraction rules are the same.
+# Insertion delay is read at SS, TT and FF on the wires of the ECO stage,
+# whose extraction rules have one process corner.
 FINAL := $(BUILD)/9_finish
-FINAL_SPEF_ss := $(BUILD)/8_eco_ss.spef
-FINAL_SPEF_tt := $(BUILD)/8_eco_ss.spef
-FINAL_SPEF_ff := $(BUILD)/8_eco_ff.spef
+FINAL_SPEF := $(BUILD)/8_eco.spef
 
 .PHONY: insertion insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final own-checks signoff
 
 insertion: insertion-ss insertion-tt insertion-ff
 
 insertion-%: $(FINAL).gds
-	@INS_DB=$(abspath $(FINAL)).odb INS_CORNER=$* INS_SPEF=$(abspath $(FINAL_SPEF_$*)) \
+	@INS_DB=$(abspath $(FINAL)).odb INS_CORNER=$* INS_SPEF=$(abspath $(FINAL_SPEF)) \
 		$(OPENROAD) -no_init -exit scripts/clock_insertion.tcl > $(BUILD)/reports/insertion_$*.txt 2>&1; \
 		status=$$?; grep -E "sinks|clock_insertion|Error" $(BUILD)/reports/insertion_$*.txt; exit $$status
 
 ctx-slack-final: $(FINAL).gds
-	@CTX_DB=$(abspath $(FINAL)).odb CTX_SPEF=$(abspath $(FINAL_SPEF_ss)) CTX_CLOCK_TREE=1 \
+	@CTX_DB=$(abspath $(FINAL)).odb CTX_SPEF=$(abspath $(FINAL_SPEF)) CTX_CLOCK_TREE=1 \
 		$(OPENROAD) -no_init -exit scripts/ctx_port_slack.tcl > $(BUILD)/reports/ctx_port_slack_final.txt 2>&1; \
 		status=$$?; grep -E "slack|ctx_port_slack|Error" $(BUILD)/reports/ctx_port_slack_final.txt; exit $$status
 

@@ -8,40 +8,60 @@ read_constraints func
 free_test_pins
 set_repair_dont_use
 unset_dont_use [get_lib_cells */HB*]
-foreach corner $corners {
-    read_spef -corner $corner [stage_path 7_route_$corner spef]
-}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 8_eco_before
 
 # Only new and resized cells may move
 set block [ord::get_db_block]
 set locked {}
+set before {}
 foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_connect
+
+# The router keeps the old wires of a net whose pins changed, so every net
+# of a new, resized or moved cell loses its wires and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set changed [$net getName] $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/8_eco_antenna.rpt
 check_supply_connections
 check_constraints 8_eco
 write_stage 8_eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
-    write_spef -corner $corner [stage_path 8_eco_$corner spef]
-}
+write_spef [stage_path 8_eco spef]
+read_routed_parasitics 8_eco
 report_stage 8_eco
 set file $build_dir/reports/8_eco_timing.txt
 report_worst_slack -min -scenes ff >> $file

@@ -69,6 +69,14 @@ proc set_parasitic_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# Extracted parasitics of a routed stage, read into every corner
+proc read_routed_parasitics {stage} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner [stage_path $stage spef]
+    }
+}
+
 # Constraints
 # Any STA warning while the SDC is read fails the stage, so a pattern that
 # matches nothing stops the run instead of dropping its exception.

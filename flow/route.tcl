@@ -5,19 +5,18 @@ set_parasitic_estimates
 set ::clock_tree_built 1
 read_constraints func
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
+write_stage 7_route
 check_antennas -report_file $build_dir/reports/7_route_antenna.rpt
 check_supply_connections
-write_stage 7_route
 
 # Routed timing
-# The extraction rules give each corner's wire parasitics, read back one
-# corner at a time.
+# The database is written first, because extraction drops the router's
+# patches. The kit's rules have one process corner, so one SPEF serves both.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
-    write_spef -corner $corner [stage_path 7_route_$corner spef]
-}
+write_spef [stage_path 7_route spef]
+read_routed_parasitics 7_route
 report_stage 7_route
 set file $build_dir/reports/7_route_timing.txt
 report_worst_slack -min -scenes ff >> $file
