@@ -55,5 +55,25 @@ Copy MTU code ``lengths`` run       ``aba`` run
 4    5        fail, 12 errors       pass
 ==== ======== ===================== =====================
 
-The ``mutants`` check has not been run on this bench yet, so it has not
-confirmed that survivor 25 is caught.
+The ``mutants`` check on ``8750b82`` (this bench, and the RTL of the first
+full pass) caught 29 of the 30 mutants over all modules and 19 of the 20 in
+control logic, and no longer lists the bit-16 mutant. Its two survivors are
+the clock-gate rows of the table: survivor 6 inverts ``SE`` of the tag FIFO's
+gate and survivor 110 holds ``start_ready`` of round unit 0 at 0 in that
+unit's gate enable.
+
+Clock-gate survivors
+--------------------
+
+Both only keep a gate open longer, so no port shows them. A bench check that
+watches the outputs of the five gates caught both in all twelve runs: a round
+unit's gate must close 15 edges after its last offer, the other gates at the
+edge after their last work, and no gate may pulse in the 64 cycles after the
+block drains. Survivor 6 failed with "tag mask FIFO clock gate still open 2
+edges after its last work (limit 1)" and survivor 110 with "round unit 0
+clock gate still open 16 edges after its last work (limit 15)". The check
+reaches inside the design, which the ``design`` check of ``signoff`` refuses
+for the bench (``bench/inside``, 15 places), and the netlist benches of
+``gatesim`` and ``mutants`` do not keep those names. It is therefore not in
+the bench, and the two survivors stay open. Clock-gate activity would show in
+a power figure, which no check here compares between runs.
