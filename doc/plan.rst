@@ -183,8 +183,9 @@ arrives, so a second entry would never fill. The east boundary holds two data
 registers that are written only when free and an output mux selected by a
 registered pointer, so that ``egr_tready`` reaches only a few flops. Each
 ready and valid output is ANDed with a separate copy of the core reset
-(``port_rst_n`` of the reset synchronizer), which is released in the same
-cycle as the core reset but drives only those gates.
+(``port_rst_n`` of the reset synchronizer), which drives only those gates.
+It is a third stage behind the synchronizer's second, so the ports open one
+cycle after the core leaves reset and the first stage feeds a single flop.
 
 The segmenter keeps two header slots, one per packet in preparation, each read
 by egress as sent and by GHASH with the variant fields set to ones. A slot is

@@ -11,10 +11,10 @@ module tse_reset_sync (
   logic reset_q;
   logic port_reset_q;
 
-  // port_reset_q is a second output stage, in the opposite polarity so that
-  // synthesis keeps it apart from reset_q. It masks only the handshake ports,
-  // away from the heavily loaded core reset net, and releases in the same
-  // cycle as reset_q.
+  // port_reset_q masks only the handshake ports, away from the heavily loaded
+  // core reset net. It follows reset_q, not the first stage, so that the
+  // first stage feeds one flop and the ports open one cycle after the core.
+  // The opposite polarity keeps synthesis from merging it into reset_q.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       reset_meta_q <= 1'b0;
@@ -23,7 +23,7 @@ module tse_reset_sync (
     end else begin
       reset_meta_q <= 1'b1;
       reset_q <= reset_meta_q;
-      port_reset_q <= !reset_meta_q;
+      port_reset_q <= !reset_q;
     end
   end
 

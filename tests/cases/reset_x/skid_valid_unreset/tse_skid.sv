@@ -1,5 +1,5 @@
-// Bad case: the skid buffer with valid_q left out of its reset, so that
-// egr_tvalid is unknown in the first cycle after the core reset
+// Bad case: the skid buffer with its occupancy and valid flag left out of
+// the reset, so that egr_tvalid stays unknown after the core reset
 module tse_skid #(
   parameter int WIDTH = 8
 ) (
@@ -56,7 +56,6 @@ module tse_skid #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_q <= 2'b00;
       write_ptr_q <= 1'b0;
       read_ptr_q <= 1'b0;
       ready_q <= 1'b1;
