@@ -73,3 +73,28 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # Same reason as above, for the APB reset.
 set_false_path -hold -from [get_ports presetn]
+
+# Crossings between clk and pclk
+# Both clocks come from the tester in shift, but every scan flop then takes
+# its SI, so the functional paths between the clocks capture nothing and
+# keep the bounds they have in function. Each first stage of a two-flop
+# synchronizer is bounded to one core period.
+# The APB slave holds every synchronizer on pclk, and the rest are on clk.
+set pclk_sync_stages [get_cells -hierarchical *u_apb_regs.*sync_meta_q*]
+set clk_sync_stages [get_cells -hierarchical -filter "full_name !~ *u_apb_regs.*" *sync_meta_q*]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to $clk_sync_stages
+# Same reason as above, for the synchronizers clocked by pclk.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $pclk_sync_stages
+# A synchronizer's first stage samples an asynchronous level, so it has no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to $clk_sync_stages
+# Same reason as above, for the synchronizers clocked by pclk.
+set_false_path -hold -from [get_clocks clk] -to $pclk_sync_stages
+
+# The staging registers and the command bits are held from the COMMAND write
+# until the core acknowledges it, and the core reads them only after the
+# request has passed its synchronizer. Their paths into the core are bounded
+# to one core period, which the two synchronizer cycles cover.
+set held_registers [get_cells -hierarchical {*u_apb_regs.stage_* *u_apb_regs.cmd_commit* *u_apb_regs.cmd_clear*}]
+set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks clk]
+# The held registers do not change while the core reads them, so they have no hold relation.
+set_false_path -hold -from $held_registers -to [get_clocks clk]

@@ -52,6 +52,22 @@ foreach iterm [[$clock_pin getNet] getITerms] {
     set offset [expr {$offset + [ord::microns_to_dbu 2.0]}]
 }
 
+# A leaf behind one of the clock gates would stop the SRAM's clock with the
+# gated unit, so only the free branches of the tree are taken.
+proc behind_clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 # Each SRAM clock pin is driven by a buffer of its own from the net that
 # feeds the nearest leaf buffer, so the SRAM sees the flops' latency plus
 # one leaf stage and loads no flop's leaf net.
@@ -68,7 +84,7 @@ dict for {name net} $sram_clocks {
     set nearest ""
     set best 1e30
     foreach leaf $leaves {
-        if {[clock_source [$leaf findITerm A]] ne "clk"} continue
+        if {[clock_source [$leaf findITerm A]] ne "clk" || [behind_clock_gate [$leaf findITerm A]]} continue
         lassign [location $leaf] u v
         set distance [expr {abs($u - $x) + abs($v - $y)}]
         if {$distance < $best} {

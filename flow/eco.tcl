@@ -8,7 +8,9 @@ read_constraints func
 free_test_pins
 set_repair_dont_use
 unset_dont_use [get_lib_cells */HB*]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The route stage's SPEF, because extraction in this session would drop the
+# router's patches ahead of the detailed route below
+read_routed_parasitics 7_route
 report_stage 8_eco_before
 
 # Only new and resized cells may move
@@ -23,6 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
 detailed_placement

@@ -8,6 +8,17 @@ check_constraints 5_place
 set_repair_dont_use
 estimate_parasitics -placement
 
+# Tie cells and port buffers
+# Each constant load gets a tie cell of its own, so no tie net carries a
+# slew, and every port meets a buffer first. test_mode is under case
+# analysis here, which the port buffering skips, so it gets its buffer alone.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 2 $library/$cell/$port
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # Repair
 # Clocks are still ideal here. Timing repair swaps towards SLVT, which the
 # share check below holds to its cap.

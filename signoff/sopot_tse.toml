@@ -99,10 +99,29 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where scan chain 0 passes from pclk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["pay_tkeep", "req_data[10]", "req_data[11]", "req_data[12]",
+    "req_data[13]", "req_data[14]", "req_data[15]", "req_data[220]",
+    "req_data[221]", "req_data[222]", "req_data[223]", "req_data[488]",
+    "req_data[489]", "req_data[490]", "req_data[491]", "req_data[492]",
+    "req_data[493]", "req_data[494]", "req_data[495]", "req_data[496]",
+    "req_data[497]", "req_data[498]", "req_data[499]", "req_data[500]",
+    "req_data[501]", "req_data[502]", "req_data[503]", "req_data[504]",
+    "req_data[505]", "req_data[506]", "req_data[507]", "req_data[508]",
+    "req_data[509]", "req_data[510]", "req_data[511]"]
+reason = "pay_tkeep is ignored because the request length decides the payload, and the reserved request fields are ignored"
+
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cmd_req_q", "u_qp_tables.cmd_ack_q", "u_qp_tables.error_flags_q"]
+from = ["u_apb_regs.cmd_req", "u_qp_tables.cmd_ack", "u_qp_tables.error_flags"]
 reason = "command request, acknowledge and sticky error levels, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -112,7 +131,7 @@ reason = "the core's reset state, seen by the APB side through a two-flop synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.stage_*", "u_apb_regs.cmd_commit_q", "u_apb_regs.cmd_clear_q"]
+from = ["u_apb_regs.stage_*", "u_apb_regs.cmd_commit", "u_apb_regs.cmd_clear"]
 reason = "staging registers and command bits are held from the COMMAND write until the acknowledge, and the core reads them only after the request has passed its synchronizer"
 
 [[crossing]]
