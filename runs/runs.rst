@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run of the flow. WNS and TNS are setup at SS with ideal clocks
-before the tree is built. Hold, overflow and DRC come with routing, which no
-run has reached yet.
+One row per run of the flow and per stage of the first full pass. WNS and
+TNS are setup at SS: with ideal clocks up to placement, with the tree and the
+flow's wire estimates at the clock and global-route stages, and on the
+extracted SPEF after detailed routing. Hold is the worst hold slack after the
+stage's repair.
 
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 Run   Commit    Stage    WNS ps   TNS ns    Hold   Overflow DRC    Area um2  Cells
@@ -12,6 +14,11 @@ T1    0decd08   gpl      -912.6   -1,554    n/a    n/a      n/a    16,241    81,
 T2    (working) place    -18.8    -0.55     n/a    n/a      n/a    18,627    89,406
 T2b   (working) cts      failed   n/a       -93.2  n/a      n/a    n/a       101,516
 T3    0faec6e   place    -0.3     -0.0003   n/a    n/a      n/a    18,476    89,053
+T4    (scratch) cts      n/a      n/a       n/a    n/a      n/a    n/a       n/a
+T5    4900c23   place    -1.6     -0.003    n/a    n/a      n/a    18,760    90,242
+T5    4900c23   cts      -0.2     0.000     -2.2   n/a      n/a    19,448    n/a
+T5    4900c23   grt      +0.4     0         n/a    0        n/a    19,463    n/a
+T5    4900c23   route    -32.5    -1.246    +2.0   n/a      1      19,463    95,269
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -19,10 +26,29 @@ count and area are the synthesized netlist's. T2 and T2b ran on an
 uncommitted RTL state, as their records say. T2b's hold figure is the worst
 hold slack at FF before hold repair.
 
+T4 is a set of clock-tree and region trials on the T3 placement, with no
+database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of
+``4900c23``; its ECO stage did not finish, so its GDS is the routed database
+with fill. The route row's hold is S1's worst function hold at FF, and its
+cell count is the final netlist's standard cells without fill and taps.
+
+Sign-off runs:
+
+===== ========= ========== ========================================================================
+Run   Config    Database   Verdict
+===== ========= ========== ========================================================================
+S1    146a0ae   T5 route   FAIL: 17 checks passed; gatesim, equiv, rtl, structure, crossings,
+                           routing, power, ir, drc, slack and electrical failed
+===== ========= ========== ========================================================================
+
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
-:doc:`t2b_clock_tree_trial`, :doc:`t3_placement`. Mutant survivors and the tests that answer them:
+:doc:`t2b_clock_tree_trial`, :doc:`t3_placement`,
+:doc:`t4_clock_tree_and_banks`, :doc:`t5_first_full_pass` (with S1). Mutant survivors and the tests that answer them:
 :doc:`mutants`.
 
 ``layout.png`` is drawn by ``flow/image.py`` from the T3 placed DEF, and
 ``t3_worst_paths.txt`` and ``t3_ctx_port_slack.txt`` are excerpts of
 ``report_checks`` and ``scripts/ctx_port_slack.tcl`` on the T3 database.
+``routed.png`` is drawn by ``flow/layout_image.py`` from the T5 GDS, and
+``s1_worst_paths.txt`` holds the worst setup and hold paths of S1's timing
+reports. ``signoff.csv`` holds S1's figures, written by ``signoff --record``.

@@ -9,48 +9,56 @@ one 32-bit digit a cycle) and sends each packet with its headers, tag and ICRC
 on a 128-bit AXI4-Stream. Five SRAMs, loaded over APB, hold the keys, hash
 subkeys, sequence numbers and queue-pair settings of 256 queue pairs.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed block of run T3 (211 x 170 um). The five SRAMs stand
-in one row on the south edge. Cells are coloured by unit: the keystream
-scheduler with its two round units (olive) on the west, the cipher stage (red)
-beside it, GHASH (grey) in the middle and east, egress (pink) on the east edge,
-request intake (dark blue) and the segmenter (dark olive) along the north
-edge, the context file (brown) between its users, and the table wrappers
-(cyan) in the SRAM channels.
+The picture is the routed block of run T5 (211 x 170 um), metals M3 to M7 in
+colour over the M8 and M9 supply mesh. The five SRAMs stand in one row on the
+south edge, where the wiring thins out. A picture of the placement, with the
+cells coloured by unit, is in [runs/layout.png](runs/layout.png).
 
-The block is not signed off. The trial netlist is placed at the clock
-target; the clock tree, routing, GDS and the whole sign-off run are still to
-come, and no sign-off figure beyond the checks named below exists yet.
+The block is not signed off. The first whole sign-off run (S1, on the T5
+layout) passed 17 checks and failed 11, each listed in
+[signoff/pending](signoff/pending) with its cause. The main faults were an
+SRAM clocked from a gated branch of the tree, which breaks the final
+netlist's function, and the ICRC update path, 32.5 ps short at SS before any
+ECO. The fixes are in the flow and the RTL, and the next full pass has not
+run yet.
 
 ## Targets and results
 
-Figures come from commit `0faec6e` unless the run says otherwise.
+Figures come from run T5 (RTL `4900c23`, flow `8e4fd6e`) and its sign-off
+run S1 (configuration `146a0ae`), unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | WNS -0.3 ps after detailed placement, ideal clocks | T3 |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload |
+| Core clock at SS with OCV | 941 ps | setup -32.5 ps on 106 endpoints, all on the ICRC update path | S1 |
+| Hold at SS and FF | no violation | function +2.0 ps at FF; shift -98 ps on 510 functional crossing paths | S1 |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, S1 goals |
 | Round units | 2 or 3 | 2 | T1 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run |
-| Context-file ports at SS | positive slack on all seven | 1.9 ps or more, ideal clocks | T3 |
-| Placed standard cells | about 52,000 planned | 89,053 (83,366 at synthesis) | T3 |
-| SLVT share | at most 25% | 0.5% | T3 |
-| Utilization at floorplan | 53% | 53.0% | T3 |
-| Aspect ratio | 1.25:1, long side east-west | core 207.1 x 165.8 um | T3 |
-| Scan | full scan, eight chains | eight chains of 1,575 or 1,576 flops | T3 |
-| Clock insertion delay | at most 350 ps | not built yet | |
-| Hold at SS and FF | no violation | not measured yet | |
-| Static IR drop | at most 3% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Context-file ports at SS | positive slack on all seven | W0 and R3 -32.5 ps, W2 and R2 -4.1 ps, others 62.8 ps or more | T5 route |
+| Clock insertion delay | at most 350 ps | 223 to 280 ps at SS, 169 to 219 at TT, 139 to 185 at FF | T5 route |
+| Placed standard cells | about 52,000 planned | 95,269 in the final netlist (83,350 at synthesis) | T5, S1 |
+| SLVT share | at most 25% | 0.9% | T5 final netlist |
+| Utilization at floorplan | 53% | 53.0% | T5 |
+| Aspect ratio | 1.25:1, long side east-west | core 207.1 x 165.8 um | T5 |
+| Scan | full scan, eight chains | eight chains of 1,575 or 1,576 flops, shifted in simulation on T3 | T3 |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T5 |
+| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | S1 |
+| DRC | no error beyond a stock block's | 76 markers of M6.W.2 in the grid's via stacks | S1 |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | S1 |
+| Antennas | clean | not applicable, the kit has no antenna rules | S1 |
 
-Checks of the `signoff` command that pass on this commit: lock, design, bench
-(twelve runs), coverage (90% of lines and branches) and mutants, and the early
-run (lock, placement taps, sdc, constrained, exceptions) on the globally
-placed database. The bench's mutants that survive are listed in the runs
-records with the tests that answer them.
+The checks of the `signoff` command that passed in S1: lock, size,
+placement, design, lvs, grid, bench, macros, parasitics, corners, coverage,
+mutants (29 of 30, and 19 of 20 in control logic), constrained, clocks,
+exceptions, sdc and goals.
 
-The runs are listed in [runs/runs.rst](runs/runs.rst).
+The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
+Later RTL changes need a reason from a report, a review or a failing test,
+and the runs record gives it.
+
+The runs are listed in [runs/runs.rst](runs/runs.rst), with a record of each.
 
 ## Using it
 
@@ -62,7 +70,10 @@ and the `cryptography` package. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check and `signoff --early`, about 45 minutes on eight threads |
-| `make place` | synthesis, floorplan, scan, global and detailed placement into `build/sopot_tse` |
+| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, `signoff run` and every own check; several hours |
+| `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
+| `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
+| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
 `build/` is a scratch folder and is never committed.
@@ -77,7 +88,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `tests/` | model tests, tests of the own checks and their cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow, one script per stage |
-| `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack |
+| `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack, insertion delay, scan shift and four-state reset simulations |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
