@@ -29,7 +29,7 @@ hold slack at FF before hold repair.
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of
 ``4900c23``; its ECO stage did not finish, so its GDS is the routed database
-with fill. The route row's hold is S1's worst function hold at FF, and its
+with fill. The route row's hold is SR1's worst function hold at FF, and its
 cell count is the final netlist's standard cells without fill and taps.
 
 Sign-off runs:
@@ -37,18 +37,18 @@ Sign-off runs:
 ===== ========= ========== ========================================================================
 Run   Config    Database   Verdict
 ===== ========= ========== ========================================================================
-S1    146a0ae   T5 route   FAIL: 17 checks passed; gatesim, equiv, rtl, structure, crossings,
+SR1    146a0ae   T5 route   FAIL: 17 checks passed; gatesim, equiv, rtl, structure, crossings,
                            routing, power, ir, drc, slack and electrical failed
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t2b_clock_tree_trial`, :doc:`t3_placement`,
-:doc:`t4_clock_tree_and_banks`, :doc:`t5_first_full_pass` (with S1). Mutant survivors and the tests that answer them:
+:doc:`t4_clock_tree_and_banks`, :doc:`t5_first_full_pass` (with SR1). Mutant survivors and the tests that answer them:
 :doc:`mutants`.
 
 ``layout.png`` is drawn by ``flow/image.py`` from the T3 placed DEF, and
 ``t3_worst_paths.txt`` and ``t3_ctx_port_slack.txt`` are excerpts of
 ``report_checks`` and ``scripts/ctx_port_slack.tcl`` on the T3 database.
 ``routed.png`` is drawn by ``flow/layout_image.py`` from the T5 GDS, and
-``s1_worst_paths.txt`` holds the worst setup and hold paths of S1's timing
-reports. ``signoff.csv`` holds S1's figures, written by ``signoff --record``.
+``sr1_worst_paths.txt`` holds the worst setup and hold paths of SR1's timing
+reports. ``signoff.csv`` holds SR1's figures, written by ``signoff --record``.

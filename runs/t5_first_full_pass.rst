@@ -1,12 +1,12 @@
-T5 and S1: first full pass and first whole sign-off run
-======================================================
+T5 and SR1: first full pass and first whole sign-off run
+========================================================
 
 T5 took the RTL of commit ``4900c23`` (egress beat kind reset, GHASH digit
 assertions) through every stage of the flow, in ``build/sopot_tse`` at 6 to
-12 threads. S1 is ``signoff run signoff/sopot_tse.toml -j 12 --record`` on
+12 threads. SR1 is ``signoff run signoff/sopot_tse.toml -j 12 --record`` on
 its GDS and database, with the configuration of ``146a0ae``. The ECO stage
 did not finish inside this pass, so the finish stage ran on the routed
-database (``FINISH_FROM=7_route``), and S1 judges a layout with no ECO.
+database (``FINISH_FROM=7_route``), and SR1 judges a layout with no ECO.
 
 Flow stages
 -----------
@@ -23,7 +23,7 @@ route        -32.5 (extracted)  -1.246     +2.0 ps FF  n/a        1         19,4
 The stage reports read the flow's own estimates up to global route and the
 extracted SPEF after detailed route. The hold column is the worst hold slack
 after each stage's repair: the clock stage left one scan path at -2.2 ps,
-and S1 reads +2.0 ps at FF in function. Detailed routing took 72 minutes on 12
+and SR1 reads +2.0 ps at FF in function. Detailed routing took 72 minutes on 12
 threads (peak 32 GB) and left one marker::
 
     violation type: Metal Spacing
@@ -48,7 +48,7 @@ FF     12,048       138.9       164.2       184.7       45.8
 ====== ============ =========== =========== =========== ===========
 
 The SRAMs sit 237 to 270 ps at SS, inside the flops' range. The ``clocks``
-check of S1 passed, which holds the port registers near the mean arrival.
+check of SR1 passed, which holds the port registers near the mean arrival.
 
 Context-file ports
 ------------------
@@ -69,10 +69,10 @@ beat into the ICRC bank, and it is the worst path of the block. The ECO
 stage's repair took it to +0.006 ps on the same parasitics, but its
 detailed route did not finish in this pass.
 
-S1 by class
+SR1 by class
 -----------
 
-S1 passed 17 checks: lock, size, placement, design, lvs, grid, bench,
+SR1 passed 17 checks: lock, size, placement, design, lvs, grid, bench,
 macros, parasitics, corners, coverage, mutants, constrained, clocks,
 exceptions, sdc and goals. Antenna is not applicable (the kit has no antenna
 rules). What failed, with the cause and the next fix:

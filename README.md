@@ -16,7 +16,7 @@ colour over the M8 and M9 supply mesh. The five SRAMs stand in one row on the
 south edge, where the wiring thins out. A picture of the placement, with the
 cells coloured by unit, is in [runs/layout.png](runs/layout.png).
 
-The block is not signed off. The first whole sign-off run (S1, on the T5
+The block is not signed off. The first whole sign-off run (SR1, on the T5
 layout) passed 17 checks and failed 11, each listed in
 [signoff/pending](signoff/pending) with its cause. The main faults were an
 SRAM clocked from a gated branch of the tree, which breaks the final
@@ -27,29 +27,29 @@ run yet.
 ## Targets and results
 
 Figures come from run T5 (RTL `4900c23`, flow `8e4fd6e`) and its sign-off
-run S1 (configuration `146a0ae`), unless the run column says otherwise.
+run SR1 (configuration `146a0ae`), unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | setup -32.5 ps on 106 endpoints, all on the ICRC update path | S1 |
-| Hold at SS and FF | no violation | function +2.0 ps at FF; shift -98 ps on 510 functional crossing paths | S1 |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, S1 goals |
+| Core clock at SS with OCV | 941 ps | setup -32.5 ps on 106 endpoints, all on the ICRC update path | SR1 |
+| Hold at SS and FF | no violation | function +2.0 ps at FF; shift -98 ps on 510 functional crossing paths | SR1 |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR1 goals |
 | Round units | 2 or 3 | 2 | T1 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run |
 | Context-file ports at SS | positive slack on all seven | W0 and R3 -32.5 ps, W2 and R2 -4.1 ps, others 62.8 ps or more | T5 route |
 | Clock insertion delay | at most 350 ps | 223 to 280 ps at SS, 169 to 219 at TT, 139 to 185 at FF | T5 route |
-| Placed standard cells | about 52,000 planned | 95,269 in the final netlist (83,350 at synthesis) | T5, S1 |
+| Placed standard cells | about 52,000 planned | 95,269 in the final netlist (83,350 at synthesis) | T5, SR1 |
 | SLVT share | at most 25% | 0.9% | T5 final netlist |
 | Utilization at floorplan | 53% | 53.0% | T5 |
 | Aspect ratio | 1.25:1, long side east-west | core 207.1 x 165.8 um | T5 |
 | Scan | full scan, eight chains | eight chains of 1,575 or 1,576 flops, shifted in simulation on T3 | T3 |
 | Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T5 |
-| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | S1 |
-| DRC | no error beyond a stock block's | 76 markers of M6.W.2 in the grid's via stacks | S1 |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | S1 |
-| Antennas | clean | not applicable, the kit has no antenna rules | S1 |
+| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | SR1 |
+| DRC | no error beyond a stock block's | 76 markers of M6.W.2 in the grid's via stacks | SR1 |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR1 |
+| Antennas | clean | not applicable, the kit has no antenna rules | SR1 |
 
-The checks of the `signoff` command that passed in S1: lock, size,
+The checks of the `signoff` command that passed in SR1: lock, size,
 placement, design, lvs, grid, bench, macros, parasitics, corners, coverage,
 mutants (29 of 30, and 19 of 20 in control logic), constrained, clocks,
 exceptions, sdc and goals.
