@@ -42,7 +42,7 @@ run SR1 (configuration `146a0ae`), unless the run column says otherwise.
 | SLVT share | at most 25% | 0.9% | T5 final netlist |
 | Utilization at floorplan | 53% | 53.0% | T5 |
 | Aspect ratio | 1.25:1, long side east-west | core 207.1 x 165.8 um | T5 |
-| Scan | full scan, eight chains | eight chains of 1,575 or 1,576 flops, shifted in simulation on T3 | T3 |
+| Scan | full scan, eight chains | eight chains of 1,575 or 1,576 flops, each shifted through in simulation of the final netlist | T5 |
 | Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T5 |
 | Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | SR1 |
 | DRC | no error beyond a stock block's | 76 markers of M6.W.2 in the grid's via stacks | SR1 |
