@@ -29,7 +29,14 @@ module tse_sram_256x128 (
   always_ff @(posedge clk) begin
     we_q <= we;
     addr_q <= addr;
-    wdata_q <= wdata;
+  end
+
+  // Write data loads only with a write, so it never samples the APB staging
+  // registers outside a command, when they may change.
+  always_ff @(posedge clk) begin
+    if (we) begin
+      wdata_q <= wdata;
+    end
   end
 
   fakeram_256x128 u_macro (
