@@ -52,3 +52,17 @@ Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 ``routed.png`` is drawn by ``flow/layout_image.py`` from the T5 GDS, and
 ``sr1_worst_paths.txt`` holds the worst setup and hold paths of SR1's timing
 reports. ``signoff.csv`` holds SR1's figures, written by ``signoff --record``.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``9d2df18``. The first full pass called for three
+changes after T5: the egress beat kind's reset (the four-state reset
+simulation), the port reset behind the core reset's second stage (SR1,
+``crossings``, ``reset/rst_n``) and the SRAM wrappers' write-data enable
+(SR1 configuration on the T5 netlist, ``crossings``, qualified entry). The
+bench passes on the frozen RTL. No physical run has used it yet: T5 and SR1
+are of ``4900c23``, which lacks the last two changes. A later RTL change
+needs a reason from a report, a review or a failing test, and this record
+gives it.
+

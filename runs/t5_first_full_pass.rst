@@ -146,3 +146,8 @@ showed its chain's pattern after exactly the chain's length (1,575 or 1,576
 cycles) in Verilator, built and run in 223 s. The ECO stage's second try (reading the
 SPEF) repaired setup to +0.006 ps and hold in the flow's view, and rerouted 69
 nets, but its detailed route had not ended when this record was written.
+
+``make views`` ran on the T5 database: LEF (145 kB), Liberty at SS and at FF
+(each from a session with its corner alone, 0.6 MB), the netlist with and
+without supply pins, SPEF, SDC and the GDS, in 10 minutes on two threads.
+
