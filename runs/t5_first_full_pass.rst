@@ -138,14 +138,19 @@ Equivalence
     the RTL and 563 of the netlist unpaired (``u_ctx_file.counter_q[0][128]``
     has no RTL partner). That has not been diagnosed yet.
 
-What was not run
-----------------
+ECO, scan shift and views
+-------------------------
+
+The ECO stage's second try, reading the route stage's SPEF, repaired setup
+to +0.006 ps and hold in the flow's view (13 resized cells, 8 buffers from
+``repair_design``) and rerouted 58 nets. Its detailed route reroutes the
+whole block and went from 455 markers after the first iteration to 244 in
+the second on twelve shared threads; it had not ended when this pass was
+recorded, so no figure after the ECO exists.
 
 The scan shift simulation of the final netlist passed: every ``scan_out``
 showed its chain's pattern after exactly the chain's length (1,575 or 1,576
-cycles) in Verilator, built and run in 223 s. The ECO stage's second try (reading the
-SPEF) repaired setup to +0.006 ps and hold in the flow's view, and rerouted 69
-nets, but its detailed route had not ended when this record was written.
+cycles) in Verilator, built and run in 223 s.
 
 ``make views`` ran on the T5 database: LEF (145 kB), Liberty at SS and at FF
 (each from a session with its corner alone, 0.6 MB), the netlist with and
