@@ -62,6 +62,9 @@ the clock-gate rows of the table: survivor 6 inverts ``SE`` of the tag FIFO's
 gate and survivor 110 holds ``start_ready`` of round unit 0 at 0 in that
 unit's gate enable.
 
+On the frozen RTL (the CI run of ``7b576af``) the check caught 29 of 30
+over all modules and all 20 in control logic, and named survivor 6 alone.
+
 Clock-gate survivors
 --------------------
 
