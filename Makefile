@@ -52,8 +52,7 @@ $(STAMPS)/picture.inputs: flow/block_picture.py
 $(STAMPS)/cts.inputs: flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc
 $(STAMPS)/grt.inputs: flow/grt.tcl $(FLOW_COMMON) constraints/func.sdc
 $(STAMPS)/route.inputs: flow/route.tcl $(FLOW_COMMON) constraints/func.sdc
-$(STAMPS)/eco.inputs: flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc
-$(STAMPS)/markers.inputs: flow/eco_markers.tcl $(FLOW_COMMON) constraints/func.sdc
+$(STAMPS)/eco.inputs: flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc
 $(STAMPS)/finish.inputs: flow/finish.tcl flow/gds.py $(FLOW_COMMON)
 $(STAMPS)/views.inputs: flow/views.tcl $(FLOW_COMMON) constraints/func.sdc
 $(STAMPS)/func_model.inputs: constraints/func.sdc
@@ -111,13 +110,21 @@ $(BUILD)/7_grt.odb: $(STAMPS)/grt.inputs $(BUILD)/6_cts.odb
 $(BUILD)/7_route.odb: $(STAMPS)/route.inputs $(BUILD)/7_grt.odb
 	$(call openroad_stage,flow/route.tcl,7_route)
 
+# The ECO's route runs in a new session for each attempt. An attempt that
+# stops on DRT-1231 exits with 3, one that leaves markers with 4, and the
+# next attempt routes their nets again. The fourth is a full reroute.
 $(BUILD)/8_eco.odb: $(STAMPS)/eco.inputs $(BUILD)/7_route.odb
 	$(call openroad_stage,flow/eco.tcl,8_eco)
+	@rm -f $(BUILD)/reports/8_eco_extra_nets.txt
+	@for attempt in 1 2 3 4; do \
+		full=; [ $$attempt = 4 ] && full=1; \
+		echo "openroad flow/eco_route.tcl -> $(LOGS)/8_eco_route_$$attempt.log"; \
+		ECO_FULL_REROUTE=$$full $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(LOGS)/8_eco_route_$$attempt.log 2>&1; \
+		status=$$?; \
+		case $$status in 0) exit 0 ;; 3|4) tail -3 $(LOGS)/8_eco_route_$$attempt.log ;; *) tail -25 $(LOGS)/8_eco_route_$$attempt.log; exit 1 ;; esac; \
+	done; echo "eco: no attempt routed clean"; exit 1
 
-$(BUILD)/8_markers.odb: $(STAMPS)/markers.inputs $(BUILD)/8_eco.odb
-	$(call openroad_stage,flow/eco_markers.tcl,8_markers)
-
-$(BUILD)/9_finish.gds: $(STAMPS)/finish.inputs $(BUILD)/8_markers.odb
+$(BUILD)/9_finish.gds: $(STAMPS)/finish.inputs $(BUILD)/8_eco.odb
 	$(call openroad_stage,flow/finish.tcl,9_finish)
 	@echo "klayout flow/gds.py -> $(LOGS)/9_gds.log"
 	@$(PYTHON_EXE) flow/gds.py $(BUILD)/9_finish.def $(BUILD)/9_finish.gds > $(LOGS)/9_gds.log 2>&1 || { tail -25 $(LOGS)/9_gds.log; exit 1; }
@@ -160,7 +167,8 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/sopot_tse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test-model vectors signoff-function signoff-early ci
+.PHONY: test-model vectors signoff-function signoff-function-bench signoff-function-coverage signoff-function-mutants
+.PHONY: signoff-early ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -169,8 +177,22 @@ test-model:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
+# Coverage and mutants need only the sources, so the three groups run side
+# by side, each in a sign-off run and folder of its own.
+FUNCTION_JOBS ?= 4
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	@$(MAKE) --no-print-directory -j3 --output-sync=target \
+		signoff-function-bench signoff-function-coverage signoff-function-mutants
+
+signoff-function-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
+
+signoff-function-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/coverage
+
+signoff-function-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/mutants
 
 signoff-early: $(BUILD)/4_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
@@ -179,7 +201,7 @@ signoff-early: $(BUILD)/4_gpl.odb
 # Insertion delay is read at SS, TT and FF on the wires of the ECO stage,
 # whose extraction rules have one process corner.
 FINAL := $(BUILD)/9_finish
-FINAL_SPEF := $(BUILD)/8_markers.spef
+FINAL_SPEF := $(BUILD)/8_eco.spef
 
 .PHONY: insertion insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final own-checks signoff
 

@@ -373,18 +373,38 @@ with slack in hand.
 
 After detailed routing, the ECO stage reads the route stage's SPEF and then
 the SDC, so that the port budgets take the same reference register as
-sign-off, and repairs slew, setup (10 ps margin) and hold (1 ps margin), with
-every unchanged cell locked. Only the nets of new, resized or moved cells
-lose their wires and go through the detailed router again. Where the router
-stops on a pin that it finds no access point for (DRT-1231, seen in T6 on a
-flop pin that the ECO had not touched), the nets of that cell are added and
-the route runs again, up to three times, and only then is every net routed
-again. In T7 that full reroute moved coupling capacitance on untouched nets
-and turned +0.8 ps into -7.3 ps. With no change, the routed database and its
-SPEF stand.
+sign-off. Its reading of T8's routed database agreed with sign-off's to
+0.1 ps on the worst hold path (-3.32 ps at ``u_hkey_sram`` ``wd_in[102]`` at
+FF). Hold is mended first by threshold-voltage swaps, which need no new
+wire, because the flavours of a cell share its footprint and pin shapes. A
+cell on a path with less than 4 ps of hold slack takes its next slower
+flavour (SLVT to LVT, LVT to RVT) if it has 40 ps of setup slack, one cell
+per path at a time, nearest the endpoint first. A swap drops the SPEF of the
+cell's nets, so the SPEF is read again after each round, and a swap is
+undone if the cell is left with less than 15 ps of setup slack, a slew over
+288 ps, or a flop whose own inputs lose hold slack. On T8's routed database
+three rounds swapped 25 cells (SRAM address and write-data inverters, the
+registers that drive them, and scan sources) and brought hold from -3.3 ps
+to +4.1 ps with setup unchanged at +18.7 ps, so no cell was added.
 
-A marker repair stage follows the ECO. Every net that a router marker of
-the ECO names loses its wires, clock nets included, and is routed again. In
-T8 the ECO's route ended with 136 markers after a DRT-1231 stop, and the
-repair stage stopped on DRT-1231 too, so T8 was finished from its detailed
-route. Making the ECO's route reliable after such a stop is still open.
+Where a miss is left after the swaps, the stage repairs slew, setup (10 ps
+margin) and hold (4 ps margin) with buffers and sizing, with every unchanged
+cell locked. Only the nets of new, resized or moved cells lose their wires,
+and the stage writes the placed database (8_eco_placed) with the list of
+those nets.
+
+The ECO's detailed route then runs in a session of its own for each attempt,
+always from the placed database. An attempt that stops on a pin without an
+access point (DRT-1231) adds every net of that pin's cell to a list, and one
+that ends with router markers adds the nets of the markers. The next attempt
+destroys the wires of the listed nets as well and routes again. The fourth
+attempt routes every net again on the ECO's guides, and only a clean route
+is written. In T8 the stop came on a flop's SI pin 13 um from the nearest
+new cell, and the second attempt ran in the same session as the first. It
+started from the first attempt's markers, grew to 28,605 violations in its
+first pass and ended with 136 markers, which a later stage in a new session
+could not repair because it stopped on DRT-1231 again. A new session per
+attempt keeps one attempt's state out of the next. In T7 a full reroute
+moved coupling capacitance on untouched nets and turned +0.8 ps into
+-7.3 ps, which is why it comes last. With no change, the routed database
+and its SPEF stand.

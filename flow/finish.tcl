@@ -1,7 +1,7 @@
 # Fill, final views and the DEF for the GDS merge
 source [file join [file dirname [info script]] lib.tcl]
-# The ECO's database after its marker repair, or another routed stage named by FINISH_FROM
-load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "8_markers"}]
+# The ECO's database, or another routed stage named by FINISH_FROM
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "8_eco"}]
 
 # Fill
 # Plain fillers only, because decap cells added after routing can break
