@@ -222,7 +222,8 @@ slvt-final: $(FINAL).gds
 	$(PYTHON) scripts/slvt_share.py $(FINAL).def
 
 # Every own check runs, and the target fails if any of them failed
-OWN_CHECKS := insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final scan-sim-final reset-x floorplan-check check-views
+OWN_CHECKS := insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final scan-sim-final reset-x floorplan-check check-views \
+	abort-while-busy
 own-checks:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=target $(OWN_CHECKS) \
 		&& echo "own checks passed" || { echo "own checks failed, see the make errors above"; exit 1; }
@@ -265,6 +266,28 @@ reset-x:
 	$(PYTHON) scripts/reset_x_sim.py --build $(RESET_X_BUILD) \
 		--case tests/cases/reset_x/skid_valid_unreset --expect-x egr_tvalid
 	$(PYTHON) scripts/reset_x_sim.py --build $(RESET_X_BUILD)
+
+# Core reset after a commit's acknowledge has crossed back
+# The bench's +test=resets +reset=core run, held to the reading that a
+# command is in flight for as long as STATUS.BUSY is set. The RTL leaves
+# ERROR.ABORTED clear there (the row has landed), so this check fails and
+# stands in the pending list until the specification or the RTL settles it.
+ABORT_BUILD ?= build/abort_while_busy
+ABORT_SOURCES := $(wildcard tb/models/*.sv) $(filter %.sv,$(RTL_FILES)) tb/sopot_tse_tb.sv
+
+.PHONY: abort-while-busy
+
+abort-while-busy:
+	@mkdir -p $(ABORT_BUILD)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+		-Itb -Irtl --top-module sopot_tse_tb --Mdir $(ABORT_BUILD)/obj -o bench -j 4 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(ABORT_SOURCES) > $(ABORT_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(ABORT_BUILD)/build.log; exit 1; }
+	@$(ABORT_BUILD)/obj/bench +test=resets +reset=core +abort_while_busy +period_ns=0.941 \
+		> $(ABORT_BUILD)/run.log 2>&1; \
+		verdict=$$(grep -v '^- ' $(ABORT_BUILD)/run.log | tail -1); \
+		grep -m3 "ERROR" $(ABORT_BUILD)/run.log; echo "$$verdict"; [ "$$verdict" = "BENCH PASS" ]
 
 # Hand-off views
 # Every view needs a routed database, and a session stops on one that is not.

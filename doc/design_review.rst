@@ -2,7 +2,8 @@ Design review
 =============
 
 The table holds the faults found in the plan before design work began
-(R1 to R12) and in a second reading of it (S1 to S4). Each row gives the case
+(R1 to R12), in a second reading of it (S1 to S4), and by the reset sweeps
+of the bench (S5). Each row gives the case
 that broke the plan, the fix that the plan and the specification now carry,
 and the test or run that covers it. Bench runs are named by their plusargs,
 as the design description lists them.
@@ -133,3 +134,86 @@ as the design description lists them.
      - The first payload beat of a packet is taken only once its header
        beats have been sent. The keystream FIFO covers the wait.
      - bench latency assertion; workload throughput
+   * - S5
+     - A core reset falls in clk cycles 4 to 25 of a commit, after the
+       core's acknowledge has crossed back but while ``STATUS.BUSY`` is
+       still set. The row has landed, and ``ERROR.ABORTED`` stays clear.
+       The specification says that a core reset sets ``ABORTED`` when it
+       meets a command in flight, and does not say whether the command is
+       still in flight at that point.
+     - medium
+     - Open. Either the specification says that a command is in flight
+       until its acknowledge reaches the APB side (the RTL's behaviour,
+       under which no landed row is reported as aborted and then replayed),
+       or the RTL sets ``ABORTED`` whenever ``BUSY`` is set, which needs a
+       full pass of the flow.
+     - ``make abort-while-busy`` (the ``+reset=core`` run with
+       ``+abort_while_busy``), which fails on the RTL and stands in the
+       pending list
+
+Reset cases
+-----------
+
+The requirements ask for each reset to be tested in the cases below. Each
+maps to a bench run, named by its plusargs. Every reset in the bench is held
+for exactly the minimum length of 40 ns, and sign-off's gate-level check
+repeats every run on the synthesized and the final netlist from three random
+start states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Run
+     - What is checked
+   * - core reset alone, in mid-traffic
+     - ``+test=resets +reset=core``
+     - the reset falls between ``clk`` edges with the FIFOs partly full and
+       a beat waiting on egress. ``egr_tvalid`` drops with ``rst_n``, and
+       the first packet after the reset is checked against the model
+   * - APB reset alone, in mid-traffic
+     - ``+test=resets +reset=apb``
+     - staging registers and the core's error bits survive, and traffic
+       goes on untouched
+   * - both resets together
+     - ``+test=resets +reset=both``
+     - requests, payload and an APB read wait through both resets, then
+       traffic and the tables resume
+   * - an access in the first cycle after each reset ends
+     - ``+reset=core``, ``+reset=both``, ``+reset=command``
+     - a request offered all through the reset is taken once ``req_ready``
+       rises, within eight ``clk`` cycles. The first STATUS read after an
+       APB reset gets no ``apb_pslverr``, and ``apb_pready`` answers within
+       eight ``pclk`` cycles
+   * - a reset at every phase of a transfer on each port
+     - ``+reset=core`` (eight phases of a ``clk`` cycle with a request
+       waiting), ``+reset=apb`` (eight phases across the setup and access
+       phases of a read)
+     - no port takes a transfer at the first edge of its reset
+   * - the APB reset in each cycle of a transfer between the clocks
+     - ``+test=resets +reset=command``
+     - the APB reset falls in each ``pclk`` cycle of a commit's handshake.
+       The commit lands whole or not at all and is never replayed
+   * - the core reset in each cycle of a transfer between the clocks
+     - ``+test=resets +reset=core`` (commit sweep)
+     - the core reset falls in every ``clk`` cycle from 4 before the
+       ``COMMIT`` write to 4 after the longest span measured (42 to 43
+       cycles). The row is the whole old one or the whole new one, a lost
+       commit sets ``ABORTED``, a commit that ended before the reset keeps
+       ``ABORTED`` clear, and the row never lands after ``BUSY`` clears
+   * - both resets in each cycle of a transfer between the clocks
+     - ``+test=resets +reset=both`` (commit sweep)
+     - both resets fall together in every ``pclk`` cycle from 2 before the
+       ``COMMIT`` write to 2 after its span (9 cycles). A ``COMMIT`` whose
+       setup phase fell inside the APB reset is refused, and the row is
+       whole
+   * - from a random start state
+     - every run above, in sign-off's gate-level check
+     - three random starts and all ones, on both netlists. The four-state
+       simulation (``make reset-x``) also starts every flop unknown and
+       checks that no control output is unknown after reset
+
+The core-reset sweep finds one case that the specification leaves open
+(S5 above). ``make abort-while-busy`` runs the same sweep under the strict
+reading, and fails.

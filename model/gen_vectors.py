@@ -37,8 +37,8 @@ MAX_GAP = 15
 NOT_SWITCHED = 0xFFFF
 
 # Array sizes of the bench
-LIMITS = {"rows": 64, "requests": 256, "payload": 16384, "records": 1024, "beats": 16384,
-          "segments": 31, "marks": 8, "alternatives": 32}
+LIMITS = {"rows": 160, "requests": 256, "payload": 16384, "records": 1024, "beats": 16384,
+          "segments": 160, "marks": 8, "alternatives": 32}
 
 
 class Run:
@@ -544,6 +544,9 @@ def resets_core():
     run.message(50, 0, 100, paths=paths)
     run.message(51, 1, 60)
     run.message(50, 1, 200, paths=paths)
+
+    # A core reset in each clk cycle of a commit's crossing
+    commit_sweep(run, 53, 64)
     return run
 
 
@@ -582,7 +585,43 @@ def resets_both():
         run.load(qp, row)
     for index in range(6):
         run.message(80 + index % 2, run.random.getrandbits(1), run.random.randrange(0, 400))
+
+    # Both resets in each pclk cycle of a commit's crossing
+    commit_sweep(run, 83, 16)
     return run
+
+
+def commit_sweep(run, qp, iterations):
+    """Commits of one queue pair, each cut by a reset at a later point than the one before.
+
+    An iteration loads a known row, commits a new one and sends two messages, each in a
+    segment of its own. Both messages use the old row or both the new one, unless the
+    commit landed between them, which the second message's last path stands for. The marks
+    give the first segment, group and row of the sweep.
+    """
+    dqp = run.random.getrandbits(24)
+    group = 1 + max((record[2] for record in run.records), default=0)
+    run.mark(len(run.segments))
+    run.mark(group)
+    run.mark(len(run.rows))
+    for _ in range(iterations):
+        run.load(qp, run.new_row(qp, 1, dqp=dqp))
+        new = run.new_row(qp, 1, dqp=dqp)
+        run.load(qp, new, apply=False)
+
+        generation = run.generation[qp]
+        late = copy.copy(new)
+        run.segment()
+        paths = [(group, NOT_SWITCHED, copy.copy(run.table[qp]), generation),
+                 (group, run.slots, copy.copy(new), generation + 1)]
+        run.message(qp, 0, run.random.randrange(16, 80), paths=paths)
+        run.segment()
+        paths.append((group, run.slots, late, generation + 1))
+        run.message(qp, 1, run.random.randrange(16, 80), paths=paths)
+
+        # The next load gives a known row whichever path was taken
+        run.generation[qp] = generation + 1
+        group += 1
 
 
 def resets_command(iterations=12):

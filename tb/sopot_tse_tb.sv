@@ -6,16 +6,16 @@ module sopot_tse_tb;
   import sopot_tse_pkg::ROUND_UNITS;
 
   // Vector array sizes, matched by model/gen_vectors.py
-  localparam int MAX_ROWS = 64;
+  localparam int MAX_ROWS = 160;
   localparam int MAX_REQUESTS = 256;
   localparam int MAX_PAYLOAD = 16384;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_SEGMENTS = 31;
+  localparam int MAX_SEGMENTS = 160;
   localparam int MAX_MARKS = 8;
   localparam int MAX_ALTERNATIVES = 32;
   localparam int LAYOUT_WORDS = 8 + MAX_MARKS + 4 * (MAX_SEGMENTS + 1);
-  localparam int MAX_GROUPS = 64;
+  localparam int MAX_GROUPS = 256;
 
   localparam logic [15:0] NOT_SWITCHED = 16'hFFFF;
 
@@ -56,6 +56,8 @@ module sopot_tse_tb;
   localparam int LATENCY_LIMIT = 5;
   localparam int APB_TIMEOUT = 64;
   localparam int READY_AFTER_RESET = 8;
+  localparam int CLK_SWEEP_MARGIN = 4;
+  localparam int PCLK_SWEEP_MARGIN = 2;
 
   // Ports
   logic clk = 1'b0;
@@ -145,10 +147,12 @@ module sopot_tse_tb;
   string run_label = "";
   int seed = 1;
   bit trace = 1'b0;
+  bit abort_while_busy = 1'b0;
   longint watchdog_cycles = 400000;
   real period_ns = 0.941;
   realtime clk_high_ns = 0.470;
   realtime clk_low_ns = 0.471;
+  realtime clk_rise_time = 0.0;
   realtime pclk_rise_time = 0.0;
   longint cycle = 0;
   int errors = 0;
@@ -321,6 +325,7 @@ module sopot_tse_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
+    abort_while_busy = $test$plusargs("abort_while_busy");
     run_label = reset_mode == "" ? test_name : {test_name, "/", reset_mode};
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
@@ -333,6 +338,7 @@ module sopot_tse_tb;
     fork
       forever begin
         #(clk_low_ns);
+        clk_rise_time = $realtime;
         clk = 1'b1;
         #(clk_high_ns);
         clk = 1'b0;
@@ -1249,6 +1255,9 @@ module sopot_tse_tb;
     apb_expect(ERROR_ADDR, 32'h0, 32'hF);
     release_segment(11);
     wait_segment(11, 10000);
+
+    // Core reset in every clk cycle of a commit's crossing
+    commit_sweep(1'b0);
   endtask
 
   task automatic run_apb_reset();
@@ -1306,6 +1315,9 @@ module sopot_tse_tb;
     load_row(4, 1'b1);
     release_segment(2);
     wait_segment(2, 20000);
+
+    // Both resets in every pclk cycle of a commit's crossing
+    commit_sweep(1'b1);
   endtask
 
   // APB reset in each pclk cycle of a commit's handshake
@@ -1346,6 +1358,225 @@ module sopot_tse_tb;
         stayed++;
     end
     $display("commits cut by an APB reset: %0d landed, %0d did not", switched, stayed);
+  endtask
+
+  // Commit sweeps
+
+  // Cycle 0 of a commit is the first clk cycle that starts at or after the COMMIT write, or in pclk
+  // cycles the one that the write's access edge starts.
+
+  function automatic longint to_ps(input realtime moment);
+    return longint'(moment * 1000.0);
+  endfunction
+
+  function automatic longint first_clk_edge_ps(input realtime origin);
+    longint period_ps;
+    longint count;
+    period_ps = to_ps(clk_high_ns + clk_low_ns);
+    count = (to_ps(origin) - to_ps(clk_rise_time)) / period_ps;
+    if (to_ps(clk_rise_time) + count * period_ps < to_ps(origin))
+      count++;
+    return to_ps(clk_rise_time) + count * period_ps;
+  endfunction
+
+  function automatic int clk_cycle_of(input realtime origin, input realtime moment);
+    longint period_ps;
+    longint count;
+    period_ps = to_ps(clk_high_ns + clk_low_ns);
+    count = (to_ps(moment) - first_clk_edge_ps(origin)) / period_ps;
+    if (first_clk_edge_ps(origin) + count * period_ps > to_ps(moment))
+      count--;
+    return int'(count);
+  endfunction
+
+  // The offset is widened on its own first. Verilator loses its sign when the sum goes straight
+  // into a real division.
+  function automatic realtime clk_cycle_start(input realtime origin, input int offset);
+    longint start_ps;
+    start_ps = offset;
+    start_ps = first_clk_edge_ps(origin) + start_ps * to_ps(clk_high_ns + clk_low_ns);
+    return start_ps / 1000.0;
+  endfunction
+
+  // load_row that also returns the commit's span, from the COMMIT write to the STATUS read that
+  // shows BUSY clear, both cycles included
+  task automatic timed_load(input int index, input bit in_pclk_cycles, output int span);
+    realtime written;
+    logic [31:0] data;
+    int polls;
+    wait_not_busy();
+    stage_row(index);
+    apb_write(COMMAND_ADDR, COMMIT);
+    written = pclk_rise_time;
+    polls = 0;
+    do begin
+      apb_read(STATUS_ADDR, data);
+      if (polls == 0 && !data[0])
+        fail("BUSY clear in the first STATUS read after COMMIT");
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0])
+      fail("BUSY still set 200 STATUS reads after COMMIT");
+
+    if (in_pclk_cycles)
+      span = int'((pclk_rise_time - written) / PCLK_NS) + 1;
+    else
+      span = clk_cycle_of(written, pclk_rise_time) + 1;
+  endtask
+
+  // Commits a row with the core reset, or both resets, falling at a random point of cycle offset.
+  // We read STATUS back to back from the write, through a core reset but never into an APB reset.
+  // A read that shows BUSY after the reset fell proves that the reset met the command, and one
+  // that shows BUSY clear before it proves that the command had ended.
+  task automatic reset_in_commit(input int row, input int segment, input int group, input int offset,
+                                 input bit both, output bit landed, output bit aborted);
+    realtime written;
+    realtime reset_time;
+    realtime sampled;
+    logic [31:0] data;
+    logic refused;
+    logic error;
+    bit busy_after_reset;
+    bit idle_before_reset;
+    string where;
+    wait_not_busy();
+    stage_row(row);
+
+    // The write's access edge comes two pclk edges after this one
+    @(posedge pclk);
+    written = $realtime + 2.0 * PCLK_NS;
+    if (both) begin
+      reset_time = written + (offset + (50 + draw(0, 900)) / 1000.0) * PCLK_NS;
+      where = $sformatf("both resets in pclk cycle %0d of the commit", offset);
+    end else begin
+      reset_time = clk_cycle_start(written, offset) + (50 + draw(0, 900)) / 1000.0 * period_ns;
+      where = $sformatf("core reset in clk cycle %0d of the commit", offset);
+    end
+
+    busy_after_reset = 1'b0;
+    idle_before_reset = 1'b0;
+    fork
+      begin
+        apb_transfer(1'b1, COMMAND_ADDR, COMMIT, data, refused);
+        do begin
+          if (both && $realtime + 2.0 * PCLK_NS >= reset_time)
+            break;
+          apb_read(STATUS_ADDR, data);
+          sampled = pclk_rise_time - PCLK_NS;
+          if (data[0] && sampled > reset_time)
+            busy_after_reset = 1'b1;
+          if (!data[0] && sampled < reset_time)
+            idle_before_reset = 1'b1;
+        end while (data[0]);
+
+        // First access after the APB reset, unless the COMMIT write itself waited through it
+        if (both) begin
+          if ($realtime < reset_time + RESET_NS)
+            #(reset_time + RESET_NS - $realtime);
+          wait_apb_ready();
+          apb_transfer(1'b0, STATUS_ADDR, 32'h0, data, error);
+          if (error)
+            fail({"first STATUS read after ", where, " got apb_pslverr"});
+        end
+      end
+      begin
+        #(reset_time - $realtime);
+        core_reset(segment, 0.0, 1'b1);
+        expect_request_taken(segment_request(segment), where);
+      end
+      if (both) begin
+        #(reset_time - $realtime);
+        presetn = 1'b0;
+        #(RESET_NS);
+        presetn = 1'b1;
+      end
+    join
+
+    // COMMIT write
+    if (refused && (!both || reset_time > written))
+      fail({"COMMIT got apb_pslverr with ", where});
+    if (both && !refused && reset_time < written - PCLK_NS)
+      fail({"COMMIT with its setup phase in the APB reset was not refused, ", where});
+
+    // BUSY and ABORTED
+    wait_not_busy();
+    apb_read(ERROR_ADDR, data);
+    aborted = data[3];
+    // The specification does not say whether a command is still in flight once the core's
+    // acknowledge has crossed back while BUSY is set. +abort_while_busy holds it to the reading
+    // that it is, which the RTL does not meet. Without it, a clear ABORTED only needs the new row.
+    if (abort_while_busy && !both && busy_after_reset && !aborted)
+      fail({"ERROR.ABORTED clear after ", where, ", which fell while BUSY was set"});
+    if (idle_before_reset && aborted)
+      fail({"ERROR.ABORTED set after ", where, ", which fell after BUSY had cleared"});
+    if (aborted)
+      apb_write(ERROR_ADDR, ABORTED);
+    apb_expect(ERROR_ADDR, 32'h0, 32'hF);
+
+    // Old row or new. A replayed commit would rewind the ESN under the second message.
+    wait_segment(segment, 5000);
+    wait_cycles(200);
+    release_segment(segment + 1);
+    wait_segment(segment + 1, 5000);
+    landed = group_switch[group] == segment_slot(segment);
+    if (group_switch[group] == segment_slot(segment + 1))
+      fail({"row written after BUSY had cleared, ", where});
+    if (!landed && !aborted && !both)
+      fail({"commit lost without ERROR.ABORTED, ", where});
+    if (!landed && idle_before_reset)
+      fail({"commit ended but its row is not in the table, ", where});
+    if (landed && refused)
+      fail({"refused COMMIT wrote its row, ", where});
+    if (trace)
+      $display("%s: %s row, ABORTED %0d", where, landed ? "new" : "old", aborted);
+  endtask
+
+  // From a few cycles before the COMMIT write to a few after the longest span seen so far
+  task automatic commit_sweep(input bit both);
+    int first_segment;
+    int first_group;
+    int first_row;
+    int iterations;
+    int margin;
+    int span;
+    int longest;
+    int offset;
+    int landed_count;
+    int aborted_count;
+    bit landed;
+    bit aborted;
+    string unit;
+    first_segment = mark(0);
+    first_group = mark(1);
+    first_row = mark(2);
+    iterations = (segment_count - first_segment) / 2;
+    if (both) begin
+      margin = PCLK_SWEEP_MARGIN;
+      unit = "pclk";
+    end else begin
+      margin = CLK_SWEEP_MARGIN;
+      unit = "clk";
+    end
+    longest = 0;
+    landed_count = 0;
+    aborted_count = 0;
+    offset = -margin;
+    for (int iteration = 0; offset < longest + margin && !run_over; iteration++) begin
+      if (iteration >= iterations) begin
+        fail($sformatf("the sweep needs more than its %0d iterations", iterations));
+        break;
+      end
+      timed_load(first_row + 2 * iteration, both, span);
+      if (span > longest)
+        longest = span;
+      reset_in_commit(first_row + 2 * iteration + 1, first_segment + 2 * iteration, first_group + iteration,
+                      offset, both, landed, aborted);
+      landed_count += landed;
+      aborted_count += aborted;
+      offset++;
+    end
+    $display("%s sweep: commit span %0d %0s cycles, resets in cycles %0d to %0d, %0d commits landed, %0d set ABORTED",
+             run_label, longest, unit, -margin, offset - 1, landed_count, aborted_count);
   endtask
 
   // Sequence
