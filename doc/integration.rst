@@ -297,6 +297,13 @@ message boundary, because the first beat after the reset belongs to the
 first message taken after it. The full rules are in *Sopot-TSE interface*,
 section Resets.
 
+Note that a core reset that falls after the core has acknowledged a commit,
+while ``STATUS.BUSY`` is still set (clk cycles 4 to 25 after the ``COMMAND``
+write in the bench), leaves ``ERROR.ABORTED`` clear, and the new row is in
+the tables. Driver software that reads a clear ``ABORTED`` after a core
+reset can take the commit as done. Whether the specification should call
+this case aborted is still open (design review S5).
+
 Egress stream
 -------------
 
