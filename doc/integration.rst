@@ -9,8 +9,11 @@ is registered inside the block. The ports and registers themselves are
 specified in *Sopot-TSE interface*. These notes give what the chip needs to
 place, time, power and test the block.
 
-The figures come from run T8, read on its final database and on the views
-that ``make views`` wrote from it, unless a table says otherwise. Each table
+The figures come from run T9, read on its final database and on the views
+that ``make views`` wrote from it, unless a table says otherwise. T9's
+layout is T8's detailed route, bit for bit, with 25 cells swapped from LVT
+to RVT by the ECO and no wire changed, so the outline, pin, grid and clock
+tree tables carry T8's measurements and name T8. Each table
 names the run behind it, and the tables are renewed from every full run.
 Figures that rest on the SRAM models, which are abstract and typical only,
 are marked as estimates.
@@ -123,9 +126,8 @@ insertion delay, the same cap as the DMA and port-scheduler blocks, so the
 budgets hold across the boundary without extra skew margin. Our own check
 measures the tree from the ``clk`` pin to every flop and SRAM clock pin,
 without the OCV derate, on the extracted wires of the last routing stage.
-That is normally the ECO, but T8 was finished from its detailed route
-without the ECO, so its check read the detailed route's wires. On T8's final
-database it reads (ps):
+That is normally the ECO, and T9's ECO changed no wire, so the check read
+the detailed route's wires. On T9's final database it reads (ps):
 
 ======== ============= ====== ====== ============= ====== ====== ========
 Corner   Flops min     mean   max    SRAMs min     mean   max    Spread
@@ -187,7 +189,9 @@ that the data may reach the pin 13.9 ps after the edge reaches ``clk``. The
 table gives the worst arc of each interface in ps, which is the largest setup
 and hold over its inputs and the longest and shortest clock-to-output over
 its outputs at a load of 5 fF. The models are those that ``make views``
-wrote from T8's final database.
+wrote from T9's final database. They differ from T8's in one table value
+of one arc, the hold of ``scan_in[3]``, by 0.007 ps at SS and 0.005 ps at
+FF.
 
 ============ ======== ======= ======= =================== ===================
 Interface    Corner   Setup   Hold    Clock-to-output max Clock-to-output min

@@ -16,6 +16,7 @@ Survivor (file, mutant)                                  Seen on     Answer
 ``tse_req_intake``: ``esn_q[56]`` in the upper increment ``0faec6e`` ``lengths`` run: an ESN that carries out of bit 47
 ``tse_keystream``: a round unit's clock-gate enable      both        none, the gate only opens more often, which no port shows
 ``tse_clock_gate``: ``SE`` of the tag FIFO gate inverted ``0faec6e`` none, in function the gate is then always open
+``tse_segmenter``: descriptor load enable stuck at 1     ``4b43f87`` none, the descriptor registers then load in every cycle, and no unit reads them outside the valid cycle
 ======================================================== =========== ======================================================================================
 
 Each new case was run against a copy of the RTL with its mutant applied by
@@ -96,3 +97,26 @@ clock activity, which no port shows. This rests on a reading of
 bench run was found or written that shows the mutant at the ports, and the
 design is not changed for it. It stays listed here as a survivor, and the
 ``mutants`` check of SR3 passed with 29 of 30 caught.
+
+Survivor 103
+------------
+
+The CI runs of ``4b43f87`` and ``22e4f6b`` name a second survivor, in the
+control draw: ``state_q == SEG_WRITE`` stuck at 1 at line 220 of
+``tse_segmenter``, the load enable of the descriptor registers
+(``desc_sel_q``, ``desc_beats_q``, ``desc_blocks_q``, ``desc_last_q``). On
+``22e4f6b`` the check caught 29 of the 30 mutants over all modules and 19 of
+the 20 in control logic, with survivor 6 in the first draw and survivor 103
+in the second.
+
+A packet is accepted in ``SEG_WRITE``, so the registers last load at the
+acceptance edge in both designs, and ``desc_valid_q`` is high in the next
+cycle. Each consumer takes the fields at the end of that valid cycle: the
+cipher pushes them into its descriptor FIFO, the keystream unit loads its
+head or next slot on the push, and GHASH writes the entry under its write
+pointer and moves the pointer. With the mutant the registers load again at
+that same edge and in every later cycle, but no unit reads them outside the
+valid cycle, so the ports see the same words. The enable only saves loads.
+This rests on a reading of ``tse_segmenter``, ``tse_cipher``,
+``tse_keystream`` and ``tse_ghash``, not on a proof (the check's own proof
+did not decide within its time), and the design is not changed for it.

@@ -36,6 +36,8 @@ T8    a958ab2   route    +18.7    0         -4.7   n/a      0      19,606    n/a
 T8    ce314fc   eco      +20.8    0         +0.7   n/a      136    19,607    n/a
 T8    5b2b9d8   markers  stopped  n/a       n/a    n/a      n/a    n/a       n/a
 T8    42866ef   final    +18.7    0         -3.3   n/a      0      19,606    n/a
+T9    32b36b5   route    +18.7    0         -4.7   n/a      0      19,606    n/a
+T9    9063ea2   eco      +18.7    0         +4.1   n/a      0      19,606    n/a
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
