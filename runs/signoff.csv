@@ -6,12 +6,12 @@ sopot_tse,core_area_um2,34542
 sopot_tse,die_area_um2,36176.4
 sopot_tse,excepted_endpoints,4284
 sopot_tse,exceptions,26
-sopot_tse,hold_slack_ns,-0.003316
+sopot_tse,hold_slack_ns,0.00411
 sopot_tse,max_delays_ns,15.941
 sopot_tse,packet_cycles_times_units,3598
 sopot_tse,period_ns,0.941
-sopot_tse,power_mw,72.2583
-sopot_tse,setup_slack_ns,0.018668
+sopot_tse,power_mw,72.2575
+sopot_tse,setup_slack_ns,0.018651
 sopot_tse,synth_cells,84652
 sopot_tse,timed_endpoints,51910
 sopot_tse,wire_length_um,643793
