@@ -38,6 +38,7 @@ T8    5b2b9d8   markers  stopped  n/a       n/a    n/a      n/a    n/a       n/a
 T8    42866ef   final    +18.7    0         -3.3   n/a      0      19,606    n/a
 T9    32b36b5   route    +18.7    0         -4.7   n/a      0      19,606    n/a
 T9    9063ea2   eco      +18.7    0         +4.1   n/a      0      19,606    n/a
+T9    9063ea2   final    +18.7    0         +4.1   n/a      0      19,606    98,139
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -56,23 +57,26 @@ Sign-off runs:
 ===== ========= ========== ========================================================================
 Run   Config    Database   Verdict
 ===== ========= ========== ========================================================================
-SR1    146a0ae   T5 route   FAIL: 17 checks passed; gatesim, equiv, rtl, structure, crossings,
+SR1   146a0ae   T5 route   FAIL: 17 checks passed; gatesim, equiv, rtl, structure, crossings,
                            routing, power, ir, drc, slack and electrical failed
-SR2    f1ddf22   T6 route   stopped at 62 minutes for memory: 16 checks passed, gatesim and power
+SR2   f1ddf22   T6 route   stopped at 62 minutes for memory: 16 checks passed, gatesim and power
                            passed their items, slack (hold -3.5 ps) and electrical (328 ps slew)
                            open; drc, routing, ir and clocks not reached
-SR3    d484987   T7 eco     FAIL: 23 checks passed; routing and drc failed only on their stale
+SR3   d484987   T7 eco     FAIL: 23 checks passed; routing and drc failed only on their stale
                            pending rows; slack (setup -7.3 ps), electrical (325 ps slew) and
                            ir (3.65% on VDD) open
-SR4    42866ef   T8 route   OPEN: 28 checks passed, among them ir (1.89%), electrical, routing
+SR4   42866ef   T8 route   OPEN: 28 checks passed, among them ir (1.89%), electrical, routing
                            and drc; slack open on hold (-3.3 ps at FF on 7 SRAM write-data pins)
+SR5   9063ea2   T9 final   PASS: 29 checks passed (setup +18.7 ps, hold +4.1 ps, ir 1.89%); own
+                           checks passed except abort-while-busy (design review S5)
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t2b_clock_tree_trial`, :doc:`t3_placement`,
 :doc:`t4_clock_tree_and_banks`, :doc:`t5_first_full_pass` (with SR1),
 :doc:`t6_second_full_pass` (with the bank array trial and SR2),
-:doc:`t7_third_full_pass` (with SR3), :doc:`t8_closure` (with SR4).
+:doc:`t7_third_full_pass` (with SR3), :doc:`t8_closure` (with SR4),
+:doc:`t9_closing` (with the ECO trials and SR5).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of
@@ -86,9 +90,9 @@ the counter bank array trial on T6's scan database, placed but not routed.
 ``t3_worst_paths.txt`` and ``t3_ctx_port_slack.txt`` are excerpts of
 ``report_checks`` and ``scripts/ctx_port_slack.tcl`` on the T3 database.
 ``routed.png`` is drawn by ``flow/block_picture.py`` (``make picture``) from
-the T7 final DEF, and
+the T9 final DEF, and
 ``sr1_worst_paths.txt`` holds the worst setup and hold paths of SR1's timing
-reports. ``signoff.csv`` holds SR3's figures, written by ``signoff --record``
+reports. ``signoff.csv`` holds SR5's figures, written by ``signoff --record``
 (each recorded run replaces the last).
 
 RTL freeze
@@ -119,3 +123,11 @@ SR4's figures. SR4 ran ``signoff run`` at 12 jobs with ``--record`` in the
 clone, and the own checks ran beside it by hand, with the same commands as
 ``make own-checks`` but reading the detailed route's SPEF.
 
+
+T9 ran the frozen RTL in a clean clone with an empty build folder:
+``make route THREADS=12`` at ``32b36b5``, then ``make views`` and ``make
+signoff SIGNOFF_ARGS=--record`` at 12 threads in the same clone, brought to
+``770a85e`` and ``9063ea2`` (the ECO, bench and views). Its databases up to
+detailed route are bit for bit T8's, so its route row repeats T8's. The ECO
+swapped 25 cells to RVT and changed no wire. Its final row is SR5's figures,
+and the cell count is the final netlist's standard cells without fill.
