@@ -69,6 +69,7 @@ SR4   42866ef   T8 route   OPEN: 28 checks passed, among them ir (1.89%), electr
                            and drc; slack open on hold (-3.3 ps at FF on 7 SRAM write-data pins)
 SR5   9063ea2   T9 final   PASS: 29 checks passed (setup +18.7 ps, hold +4.1 ps, ir 1.89%); own
                            checks passed except abort-while-busy (design review S5)
+SR5r  4726455   T9 final   PASS with --release: 30 checks passed, figures within 2% of SR5
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,

@@ -147,3 +147,16 @@ What was not run: the ECO's buffer path had nothing to do on T9, because
 the swaps left no miss. Its only test is the trial above, whose second route
 attempt in a new session was stopped in its second pass, so whether that
 path converges is not known, and its full reroute fallback has never run.
+
+Release run
+-----------
+
+``signoff run signoff/sopot_tse.toml --release`` ran at 12 jobs on T9's
+final database in the same clone, at ``4726455`` (SR5's figures committed),
+and took 56 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sopot_tse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks were not run again beside it. Release 1.0 is not signed
+off, because ``make abort-while-busy`` fails and stands in the pending list.

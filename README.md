@@ -11,50 +11,61 @@ subkeys, sequence numbers and queue-pair settings of 256 queue pairs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final routed block of run T8 (212 x 171 um), drawn by
+The picture is the final routed block of run T9 (212 x 171 um), drawn by
 `make picture`: the standard cells coloured by unit, the five SRAMs in one
 row on the south edge, the signal pins on their edges and the M8 and M9
 supply mesh.
 
-The block is not signed off. The latest layout is run T8, and its sign-off
-run SR4 passed 28 checks, including ir (1.89%), electrical, routing, drc,
-lvs, gatesim, equiv, rtl, mutants, clocks and power, with setup met at SS
-(+18.7 ps). One item is open in [signoff/pending](signoff/pending): hold
-misses by 3.3 ps at FF on seven SRAM write-data pins. T8's ECO repairs
-that, but its route ended with router markers, and the marker repair after
-it stopped on pins without access (DRT-1231), so T8 was finished from its
-detailed route and SR4 judged that database. The record is
-[runs/t8_closure.rst](runs/t8_closure.rst). The one `make signoff` from a
-clean checkout that would sign the block off has not run.
+Run T9, built in a clean clone from an empty build folder, and its sign-off
+run SR5 printed SIGNOFF PASS with 29 checks passed (setup +18.7 ps at SS,
+hold +4.1 ps at SS and FF, static IR drop 1.89%, slew, DRC, LVS, gate-level
+simulation, equivalence and mutants among them). The block is not signed off
+yet, because one own check of the same `make signoff` fails. `make abort-while-busy` holds the
+core-reset sweep of the bench to the reading that a commit is in flight for
+as long as `STATUS.BUSY` is set, and fails: a core reset after the core's
+acknowledge has crossed back leaves `ERROR.ABORTED` clear, with the row
+written. The specification does not settle that case, so the item stands in
+[signoff/pending](signoff/pending) and in the design review (S5), and the
+block is not signed off until it is settled. The record is
+[runs/t9_closing.rst](runs/t9_closing.rst).
+
+Release 1.0: `signoff run signoff/sopot_tse.toml --release` on T9's final
+database, with the configuration and records of commit `4726455`, printed
+SIGNOFF PASS (30 checks, its figures within 2% of SR5's). Release 1.0 is
+still not signed off, because the own check above fails and stands in the
+pending list with the case it shows. The views in `views/` are T9's.
 
 ## Targets and results
 
-Figures come from run T8 (RTL `9d2df18`, flow `a958ab2` at 12 threads,
-finished from its detailed route) and its sign-off run SR4 (configuration
-`42866ef`, 12 jobs), unless the run column says otherwise.
+Figures come from run T9 (RTL `9d2df18`, flow of `9063ea2` at 12 threads,
+in a clean clone with an empty build folder) and its sign-off run SR5
+(configuration `9063ea2`, 12 jobs), unless the run column says otherwise.
+T9's stages up to detailed route are bit for bit those of T8, because their
+inputs did not change and the thread count was the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (SR3 on T7: -7.3 ps) | SR4 |
-| Hold at SS and FF | no violation | -3.3 ps at FF in func and shift on 7 SRAM write-data pins; 3,963 hold buffers | SR4, T8 final |
-| Slew | 320 ps | met on every pin (SR3 on T7: 325.3 ps) | SR4 |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR4 goals |
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; TT +164.2 ps, FF +223.4 ps) | SR5 |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR5, T9 |
+| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR5 |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR5 goals |
 | Round units | 2 or 3 | 2 | T1 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T8 final, own check |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T8 final, own check |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T8 |
-| SLVT share | at most 25% | 4.2% of the final netlist | T8 final, own check |
-| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T8 |
-| Utilization at floorplan | 53% | 53.0% | T8, floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T8 final, own check |
-| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T8 |
-| Static IR drop | at most 3% per rail | 1.89% worst rail, 13.2 mV (SR3 on T7: 3.65%), SRAMs at the estimates added to their Liberty power | SR4 |
-| Power | none stated | 72.26 mW in the workload run (SRAMs at the estimates, added to their Liberty power) | SR4 |
-| Router markers | none | 0 on the final database (the ECO's route left 136, and was not used) | SR4 |
-| DRC | no error beyond a stock block's | none beyond the stock rules | SR4 |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR4 |
-| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T8 placed, floorplan check |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T9 final, own check |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T9 final, own check |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T9 |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T9 final, own check |
+| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T9 |
+| Utilization at floorplan | 53% | 53.0% | T9, floorplan check |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T9 final, own check |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T9 |
+| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR5 |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR5 |
+| Router markers | none | 0 on the final database | SR5 |
+| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR5 |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR5 |
+| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T9 placed, floorplan check |
+| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle, whole rows, no replay; `make abort-while-busy` fails (see below) | bench, own check |
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -71,11 +82,12 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check and `signoff --early`; the function checks and the flow run side by side; 27 minutes in a clean clone of `4b43f87` with an empty HOME while a sign-off run at 12 jobs shared the machine (25 minutes for `b7ceafc` on an idle machine), against an aim of 20 |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, and beside them the flow through global placement, the floorplan check and `signoff --early`; 21 minutes in a clean clone of `22e4f6b` with an empty HOME while T9's ECO, views and a sign-off run at 12 jobs shared the machine (27 minutes for `4b43f87` with one sign-off run beside it), against an aim of 20, with the mutants run (19 minutes) the longest |
 | `make signoff` | the whole flow from synthesis to GDS, the hand-off views, `signoff run` and every own check; several hours |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
-| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table |
+| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table, and `make abort-while-busy` |
+| `make abort-while-busy` | the bench's core-reset run under the reading that a commit is in flight while `STATUS.BUSY` is set; fails on the RTL (design review S5) |
 | `make picture` | the picture above, from the final database |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
