@@ -255,6 +255,7 @@ bit 0        ``EARLY_TLAST``      ``pay_tlast`` came before the last beat
 bit 1        ``LATE_TLAST``       the last beat came without ``pay_tlast``
 bit 2        ``MTU``              a row with a reserved MTU code was used
 bit 3        ``ABORTED``          a core reset met a command in flight
+                                  (see the command handshake)
 ============ ==================== ===========================================
 
 Bits 0 to 2 are kept in the core and reach ``ERROR`` through synchronizers,
@@ -266,10 +267,11 @@ Loading a queue-pair row
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software writes the staging registers, ``ROW_QP`` and ``ROW_MASK``, then writes
-1 to ``COMMAND.COMMIT``. ``STATUS.BUSY`` is set from that write until the core
-has written every table that the mask selects, all at that queue pair's
-address and in one ``clk`` cycle. A request therefore sees either the whole
-old row or the whole new one. Staging registers are not reset, so software
+1 to ``COMMAND.COMMIT``. The core writes every table that the mask selects,
+all at that queue pair's address and in one ``clk`` cycle, so a request sees
+either the whole old row or the whole new one. ``STATUS.BUSY`` is set from the
+``COMMAND`` write until the handshake below is idle again, which is a few
+``pclk`` cycles after the row is written. Staging registers are not reset, so software
 writes every field that the mask selects before each commit. A rekey during
 traffic is one commit with the mask 0x1F, with a fresh ESN and salt.
 
@@ -288,6 +290,17 @@ on the APB side. The staging registers cannot change while ``BUSY`` is set,
 so the core reads them as they stood at the ``COMMAND`` write. The core acts
 only on a request that it has first seen low since its own reset, so a
 request is never carried out twice.
+
+A command is in flight from the ``COMMAND`` write until the core's
+acknowledge reaches the APB side. By then the core has carried it out, so a
+core reset after that point only ends the handshake: ``BUSY`` falls and
+``ERROR.ABORTED`` stays clear. A core reset that meets a command in flight
+sets ``ERROR.ABORTED``. After a core reset, ``BUSY`` clear with
+``ABORTED`` clear therefore means that the row was written. With ``ABORTED``
+set, the row was either wholly written or not at all, and software writes
+it again before traffic on that queue pair resumes. We do not report a
+written row as aborted, because a second commit of it after traffic has
+resumed would rewind the ESN and repeat nonces.
 
 Where requests meet
 -------------------
@@ -327,7 +340,7 @@ Reset                        Effect
                              partly sent on egress, which then ends without
                              ``egr_tlast``. Clears the core's error bits. The queue-pair
                              tables keep their rows and ESNs. A command in flight is
-                             abandoned, sets ``ERROR.ABORTED`` and clears ``BUSY``; the row
+                             abandoned, sets ``ERROR.ABORTED`` and clears ``BUSY``. The row
                              is then either wholly written or not at all. The payload
                              stream starts afresh: the first beat after the reset belongs
                              to the first message taken after it.

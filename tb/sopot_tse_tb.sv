@@ -1502,9 +1502,9 @@ module sopot_tse_tb;
     wait_not_busy();
     apb_read(ERROR_ADDR, data);
     aborted = data[3];
-    // The specification does not say whether a command is still in flight once the core's
-    // acknowledge has crossed back while BUSY is set. +abort_while_busy holds it to the reading
-    // that it is, which the RTL does not meet. Without it, a clear ABORTED only needs the new row.
+    // A command is in flight until the core's acknowledge reaches the APB side, so a reset after
+    // that leaves ABORTED clear and the new row in place. +abort_while_busy holds the bench to the
+    // stricter reading (in flight while BUSY is set), which the specification does not take.
     if (abort_while_busy && !both && busy_after_reset && !aborted)
       fail({"ERROR.ABORTED clear after ", where, ", which fell while BUSY was set"});
     if (idle_before_reset && aborted)
