@@ -138,18 +138,22 @@ as the design description lists them.
      - A core reset falls in clk cycles 4 to 25 of a commit, after the
        core's acknowledge has crossed back but while ``STATUS.BUSY`` is
        still set. The row has landed, and ``ERROR.ABORTED`` stays clear.
-       The specification says that a core reset sets ``ABORTED`` when it
-       meets a command in flight, and does not say whether the command is
+       The specification said that a core reset sets ``ABORTED`` when it
+       meets a command in flight, and did not say whether the command is
        still in flight at that point.
      - medium
-     - Open. Either the specification says that a command is in flight
-       until its acknowledge reaches the APB side (the RTL's behaviour,
-       under which no landed row is reported as aborted and then replayed),
-       or the RTL sets ``ABORTED`` whenever ``BUSY`` is set, which needs a
-       full pass of the flow.
-     - ``make abort-while-busy`` (the ``+reset=core`` run with
-       ``+abort_while_busy``), which fails on the RTL and stands in the
-       pending list
+     - The specification now says that a command is in flight until the
+       core's acknowledge reaches the APB side, which is what the RTL
+       does. After a core reset, a clear ``ABORTED`` then always means
+       that the row was written. Setting ``ABORTED`` whenever ``BUSY`` is
+       set would report written rows as aborted, and a second commit of
+       such a row after traffic resumed would rewind its ESN. The RTL is
+       unchanged.
+     - ``+test=resets +reset=core`` (commit sweep: a clear ``ABORTED``
+       needs the new row, a set one needs a reset while ``BUSY`` was
+       set). ``make abort-while-busy`` runs the same sweep under the
+       reading that was not taken and fails on the RTL at clk cycles 4 to
+       25, as expected; it is not an own check
 
 Reset cases
 -----------
@@ -214,6 +218,6 @@ start states and from all ones.
        simulation (``make reset-x``) also starts every flop unknown and
        checks that no control output is unknown after reset
 
-The core-reset sweep finds one case that the specification leaves open
-(S5 above). ``make abort-while-busy`` runs the same sweep under the strict
-reading, and fails.
+The core-reset sweep found one case that the specification left open
+(S5 above). The specification now settles it, and the sweep checks the
+settled reading.

@@ -285,8 +285,8 @@ Reset               Effect
 =================== ==============================================================
 ``rst_n``           Drops every message and packet in flight. A packet that was
                     partly sent ends without ``egr_tlast``. Clears the core's
-                    error bits. A command in flight is abandoned and sets
-                    ``ERROR.ABORTED``. The queue-pair tables keep their rows and
+                    error bits. A command in flight (see below) is abandoned
+                    and sets ``ERROR.ABORTED``. The queue-pair tables keep their rows and
                     sequence numbers.
 ``presetn``         Resets the APB slave's own state (``ERROR.ABORTED``, the
                     command request and the read data). Staging registers keep
@@ -301,12 +301,13 @@ message boundary, because the first beat after the reset belongs to the
 first message taken after it. The full rules are in *Sopot-TSE interface*,
 section Resets.
 
-Note that a core reset that falls after the core has acknowledged a commit,
-while ``STATUS.BUSY`` is still set (clk cycles 4 to 25 after the ``COMMAND``
-write in the bench), leaves ``ERROR.ABORTED`` clear, and the new row is in
-the tables. Driver software that reads a clear ``ABORTED`` after a core
-reset can take the commit as done. Whether the specification should call
-this case aborted is still open (design review S5).
+A commit is in flight only until the core's acknowledge reaches the APB
+side. A core reset that falls later, while ``STATUS.BUSY`` is still set
+(clk cycles 4 to 25 after the ``COMMAND`` write in the bench), leaves
+``ERROR.ABORTED`` clear, and the new row is in the tables. Driver software
+that reads ``BUSY`` and ``ABORTED`` clear after a core reset can therefore
+take the commit as done. With ``ABORTED`` set it commits the row again
+before traffic on that queue pair resumes.
 
 Egress stream
 -------------

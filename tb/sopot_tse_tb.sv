@@ -754,27 +754,49 @@ module sopot_tse_tb;
   task automatic stage_row(input int index);
     logic [575:0] row;
     logic [7:0] mask;
+    logic [11:0] addresses [18];
+    logic [31:0] values [18];
+    int count;
     row = row_words[index];
     mask = row[527:520];
+    count = 0;
     if (mask[0])
-      for (int i = 0; i < 4; i++)
-        apb_write(KEY_ADDR + 12'(4 * i), row[32 * i +: 32]);
+      for (int i = 0; i < 4; i++) begin
+        addresses[count] = KEY_ADDR + 12'(4 * i);
+        values[count++] = row[32 * i +: 32];
+      end
     if (mask[1])
-      for (int i = 4; i < 8; i++)
-        apb_write(KEY_ADDR + 12'(4 * i), row[32 * i +: 32]);
+      for (int i = 4; i < 8; i++) begin
+        addresses[count] = KEY_ADDR + 12'(4 * i);
+        values[count++] = row[32 * i +: 32];
+      end
     if (mask[2])
-      for (int i = 0; i < 4; i++)
-        apb_write(HKEY_ADDR + 12'(4 * i), row[256 + 32 * i +: 32]);
+      for (int i = 0; i < 4; i++) begin
+        addresses[count] = HKEY_ADDR + 12'(4 * i);
+        values[count++] = row[256 + 32 * i +: 32];
+      end
     if (mask[3]) begin
-      apb_write(ESN_LO_ADDR, row[415:384]);
-      apb_write(ESN_HI_ADDR, row[447:416]);
+      addresses[count] = ESN_LO_ADDR;
+      values[count++] = row[415:384];
+      addresses[count] = ESN_HI_ADDR;
+      values[count++] = row[447:416];
     end
     if (mask[4]) begin
-      apb_write(SALT_ADDR, row[479:448]);
-      apb_write(QPCFG_ADDR, {5'b0, row[506:504], row[503:480]});
+      addresses[count] = SALT_ADDR;
+      values[count++] = row[479:448];
+      addresses[count] = QPCFG_ADDR;
+      values[count++] = {5'b0, row[506:504], row[503:480]};
     end
-    apb_write(ROW_QP_ADDR, {24'b0, row[519:512]});
-    apb_write(ROW_MASK_ADDR, {27'b0, mask[4:0]});
+    addresses[count] = ROW_QP_ADDR;
+    values[count++] = {24'b0, row[519:512]};
+    addresses[count] = ROW_MASK_ADDR;
+    values[count++] = {27'b0, mask[4:0]};
+
+    // The writes go through one loop whose count is only known at run time.
+    // Unrolled, each word got its own copy of the APB transfer in the C++
+    // model, which made the bench slow to compile.
+    for (int i = 0; i < count; i++)
+      apb_write(addresses[i], values[i]);
   endtask
 
   // The handshake takes several pclk cycles, so the first STATUS read after COMMIT sees BUSY
