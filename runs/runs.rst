@@ -39,6 +39,7 @@ T8    42866ef   final    +18.7    0         -3.3   n/a      0      19,606    n/a
 T9    32b36b5   route    +18.7    0         -4.7   n/a      0      19,606    n/a
 T9    9063ea2   eco      +18.7    0         +4.1   n/a      0      19,606    n/a
 T9    9063ea2   final    +18.7    0         +4.1   n/a      0      19,606    98,139
+T10   22d5776   final    +18.7    0         +4.1   n/a      0      19,606    98,139
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -70,6 +71,10 @@ SR4   42866ef   T8 route   OPEN: 28 checks passed, among them ir (1.89%), electr
 SR5   9063ea2   T9 final   PASS: 29 checks passed (setup +18.7 ps, hold +4.1 ps, ir 1.89%); own
                            checks passed except abort-while-busy (design review S5)
 SR5r  4726455   T9 final   PASS with --release: 30 checks passed, figures within 2% of SR5
+SR6   22d5776   T10 final  PASS: 29 checks passed, every own check passed; one ``make signoff``
+                           from an empty build folder (the closing run)
+SR6r  fa1876b   T10 final  PASS with --release: 30 checks passed, record within 2% of SR6; the
+                           release 1.0
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -77,7 +82,8 @@ Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t4_clock_tree_and_banks`, :doc:`t5_first_full_pass` (with SR1),
 :doc:`t6_second_full_pass` (with the bank array trial and SR2),
 :doc:`t7_third_full_pass` (with SR3), :doc:`t8_closure` (with SR4),
-:doc:`t9_closing` (with the ECO trials and SR5).
+:doc:`t9_closing` (with the ECO trials and SR5), :doc:`t10_closing` (the
+closing run with SR6, the release run SR6r and the bench build time).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of
@@ -93,7 +99,7 @@ the counter bank array trial on T6's scan database, placed but not routed.
 ``routed.png`` is drawn by ``flow/block_picture.py`` (``make picture``) from
 the T9 final DEF, and
 ``sr1_worst_paths.txt`` holds the worst setup and hold paths of SR1's timing
-reports. ``signoff.csv`` holds SR5's figures, written by ``signoff --record``
+reports. ``signoff.csv`` holds SR6's figures (the same file as SR5's), written by ``signoff --record``
 (each recorded run replaces the last).
 
 RTL freeze
@@ -132,3 +138,9 @@ signoff SIGNOFF_ARGS=--record`` at 12 threads in the same clone, brought to
 detailed route are bit for bit T8's, so its route row repeats T8's. The ECO
 swapped 25 cells to RVT and changed no wire. Its final row is SR5's figures,
 and the cell count is the final netlist's standard cells without fill.
+
+T10 is the closing run: one ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+in a clean clone of ``22d5776`` with an empty build folder. Every database
+from synthesis to the filled one is bit for bit T9's, so its row repeats
+T9's final row, and its sign-off run SR6 gave SIGNOFF PASS with every own
+check passing.

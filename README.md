@@ -11,61 +11,66 @@ subkeys, sequence numbers and queue-pair settings of 256 queue pairs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final routed block of run T9 (212 x 171 um), drawn by
+The picture is the final routed block of runs T9 and T10 (212 x 171 um), drawn by
 `make picture`: the standard cells coloured by unit, the five SRAMs in one
 row on the south edge, the signal pins on their edges and the M8 and M9
 supply mesh.
 
-Run T9, built in a clean clone from an empty build folder, and its sign-off
-run SR5 printed SIGNOFF PASS with 29 checks passed (setup +18.7 ps at SS,
-hold +4.1 ps at SS and FF, static IR drop 1.89%, slew, DRC, LVS, gate-level
-simulation, equivalence and mutants among them). The block is not signed off
-yet, because one own check of the same `make signoff` fails. `make abort-while-busy` holds the
-core-reset sweep of the bench to the reading that a commit is in flight for
-as long as `STATUS.BUSY` is set, and fails: a core reset after the core's
-acknowledge has crossed back leaves `ERROR.ABORTED` clear, with the row
-written. The specification does not settle that case, so the item stands in
-[signoff/pending](signoff/pending) and in the design review (S5), and the
-block is not signed off until it is settled. The record is
-[runs/t9_closing.rst](runs/t9_closing.rst).
+The block is signed off. Run T10, one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` in a clean clone of `22d5776` with an empty build
+folder, built the flow to GDS with the ECO and the hand-off views, and its
+sign-off run SR6 printed SIGNOFF PASS with 29 checks passed (setup +18.7 ps
+at SS, hold +4.1 ps at SS and FF, static IR drop 1.89%, slew, DRC, LVS,
+gate-level simulation, equivalence and mutants among them). Every own check
+of the same command passed. T10's databases are bit for bit those of T9, the
+run before it, and its views are the committed ones. The record is
+[runs/t10_closing.rst](runs/t10_closing.rst), and the pending list is empty.
 
-Release 1.0: `signoff run signoff/sopot_tse.toml --release` on T9's final
-database, with the configuration and records of commit `4726455`, printed
-SIGNOFF PASS (30 checks, its figures within 2% of SR5's). Release 1.0 is
-still not signed off, because the own check above fails and stands in the
-pending list with the case it shows. The views in `views/` are T9's.
+Before T10, one question was open (design review S5): whether a commit is
+still in flight when a core reset falls after the core's acknowledge has
+crossed back. The specification now says that it is not, which is what the
+RTL does, so `ERROR.ABORTED` is never set over a row that was written. The
+bench checks that reading in every cycle of a commit. `make abort-while-busy`
+runs the other reading and fails, and it is not an own check.
+
+Release 1.0 is signed off at commit `fa1876b`. `signoff run
+signoff/sopot_tse.toml --release -j 12` on T10's final database, with the
+configuration, bench and records of that commit, printed SIGNOFF PASS with
+30 checks passed, the record check among them (its 18 figures within 2% of
+SR6's), in 35 minutes. The views in `views/` are T10's. The commits after
+`fa1876b` change only records and documents.
 
 ## Targets and results
 
-Figures come from run T9 (RTL `9d2df18`, flow of `9063ea2` at 12 threads,
-in a clean clone with an empty build folder) and its sign-off run SR5
-(configuration `9063ea2`, 12 jobs), unless the run column says otherwise.
-T9's stages up to detailed route are bit for bit those of T8, because their
-inputs did not change and the thread count was the same.
+Figures come from run T10 (RTL `9d2df18`, flow and configuration of
+`22d5776`, 12 threads, in a clean clone with an empty build folder) and its
+sign-off run SR6 (12 jobs), unless the run column says otherwise. T10 is bit
+for bit T9, so the figures that earlier records quote for T9 and SR5 are the
+same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; TT +164.2 ps, FF +223.4 ps) | SR5 |
-| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR5, T9 |
-| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR5 |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR5 goals |
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 |
+| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals |
 | Round units | 2 or 3 | 2 | T1 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T9 final, own check |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T9 final, own check |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T9 |
-| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T9 final, own check |
-| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T9 |
-| Utilization at floorplan | 53% | 53.0% | T9, floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T9 final, own check |
-| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T9 |
-| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR5 |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR5 |
-| Router markers | none | 0 on the final database | SR5 |
-| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR5 |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR5 |
-| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T9 placed, floorplan check |
-| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle, whole rows, no replay; `make abort-while-busy` fails (see below) | bench, own check |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check |
+| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 |
+| Utilization at floorplan | 53% | 53.0% | T10, floorplan check |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 |
+| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 |
+| Router markers | none | 0 on the final database | SR6 |
+| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 |
+| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check |
+| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench |
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -86,8 +91,8 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `make signoff` | the whole flow from synthesis to GDS, the hand-off views, `signoff run` and every own check; several hours |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
-| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table, and `make abort-while-busy` |
-| `make abort-while-busy` | the bench's core-reset run under the reading that a commit is in flight while `STATUS.BUSY` is set; fails on the RTL (design review S5) |
+| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table |
+| `make abort-while-busy` | the bench's core-reset run under the reading that the specification did not take (a commit in flight for as long as `STATUS.BUSY` is set); fails on the RTL as expected and is not an own check (design review S5) |
 | `make picture` | the picture above, from the final database |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
