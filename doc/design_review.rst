@@ -102,7 +102,7 @@ as the design description lists them.
        is 105 to 120 ps for the flop.
      - SLVT share and placed timing at SS in the runs folder; insertion
        delay at SS, TT and FF on the final database, in every
-       ``make signoff`` (T9 in SR5)
+       ``make signoff`` (T10 in SR6, the closing run)
    * - S1
      - An RDMA WRITE needs a 32-bit R_Key in its RETH and nothing supplied
        one, so a responder would refuse every WRITE.

@@ -10,7 +10,9 @@ specified in *Sopot-TSE interface*. These notes give what the chip needs to
 place, time, power and test the block.
 
 The figures come from run T9, read on its final database and on the views
-that ``make views`` wrote from it, unless a table says otherwise. T9's
+that ``make views`` wrote from it, unless a table says otherwise. The
+closing run T10, signed off in SR6, rebuilt that database and those views
+bit for bit, so they are the release's figures too. T9's
 layout is T8's detailed route, bit for bit, with 25 cells swapped from LVT
 to RVT by the ECO and no wire changed, so the outline, pin, grid and clock
 tree tables carry T8's measurements and name T8. Each table

@@ -155,3 +155,13 @@ model into smaller functions, but Verilator's function splitting then left
 a fork's synchronization variable and a trigger's previous value undeclared
 in the C++ (``__Vfork_3__sync``, ``__Vtrigprevexpr_...``), and the build
 failed.
+
+``.ci/run`` then ran in a clean clone of ``9e510e4`` with an empty HOME and
+nothing else on the machine, and passed in 23 min 56 s (the landing of
+``26add84`` took 1,492 s). The three function runs ended within 9 minutes
+(bench 251 s, coverage 282 s, mutants 498 s), so the flow through global
+placement is now the longest step: synthesis, floorplan and scan took 6
+minutes, global placement 14.6 (it places twice), and ``signoff --early``
+2.5. That is still over the aim of 20 minutes. Shortening global placement
+would change the placement of the signed-off database, so it was left as it
+is, and CI's time stays above its aim.

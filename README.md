@@ -87,7 +87,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, and beside them the flow through global placement, the floorplan check and `signoff --early`; 21 minutes in a clean clone of `22e4f6b` with an empty HOME while T9's ECO, views and a sign-off run at 12 jobs shared the machine (27 minutes for `4b43f87` with one sign-off run beside it), against an aim of 20, with the mutants run (19 minutes) the longest |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, and beside them the flow through global placement, the floorplan check and `signoff --early`; 24 minutes in a clean clone of `9e510e4` with an empty HOME and nothing else running, against an aim of 20. The three function runs end within 9 minutes (bench 251 s, coverage 282 s, mutants 498 s), and the flow through global placement (about 23 minutes, 15 of them in global placement) is now the longest |
 | `make signoff` | the whole flow from synthesis to GDS, the hand-off views, `signoff run` and every own check; several hours |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
