@@ -120,3 +120,53 @@ valid cycle, so the ports see the same words. The enable only saves loads.
 This rests on a reading of ``tse_segmenter``, ``tse_cipher``,
 ``tse_keystream`` and ``tse_ghash``, not on a proof (the check's own proof
 did not decide within its time), and the design is not changed for it.
+
+Idle checks in a second bench
+-----------------------------
+
+Both survivors change only whether a register loads or a gate passes an edge
+while its unit is idle, so we answer them with checks on exactly that. The
+checks reach inside the design, which the ``design`` check of ``signoff``
+refuses in the design's bench (``bench/inside`` for a ``bind`` into a kit
+cell, a ``bind`` into a module and a hierarchical reference alike). They
+therefore sit in ``tb/tse_idle_checks.sv`` and run in a second bench of the
+same top (``[[extra_bench]]`` in both sign-off configurations: the design's
+bench with the checks bound in, on the workload, stalls and core-reset
+runs). ``signoff`` counts an extra bench for coverage and mutants, runs it
+neither in the ``bench`` check nor at gate level, and leaves it out of the
+``design`` check's reading and of a ``--release`` run.
+
+- ``tse_gate_check`` is bound to every ``ICGx1_ASAP7_75t_R``. With
+  ``scan_en`` low, a gated clock may pulse only on an edge for which the
+  cell latched its enable high.
+- ``tse_descriptor_check`` is bound to ``tse_segmenter``. The descriptor
+  registers may change only on an edge whose state before it was
+  ``SEG_WRITE``.
+
+Each check failed on a copy of the RTL with its mutant applied by hand, in
+all three runs of the second bench, and both pass on the real RTL:
+
+====================================== ===================================================================
+Mutant applied by hand                 First failure
+====================================== ===================================================================
+tag FIFO gate with ``SE`` inverted     ``gated clock pulsed with its enable low`` (``u_tag_clock_gate``)
+descriptor load enable stuck at 1      ``descriptor registers loaded outside SEG_WRITE``
+====================================== ===================================================================
+
+The ``mutants`` check simulates a flat netlist of the mutated RTL in which
+registers lose their names and only the clock gate cells and the SRAMs stay
+as instances. The gate check binds to the gate cells there too, and the
+check's run on the tree with the second bench caught all 30 mutants over
+all modules and all 20 in control logic, survivor 6 among them (caught by the
+stalls run). The descriptor check finds no ``tse_segmenter`` in that netlist,
+so it acts only in the RTL runs of the coverage check. The descriptor mutant
+was not drawn in that run or in the CI runs since, but the draw has picked it
+on the same RTL before (SR5, SR6). When it is drawn, it survives: the second
+bench, rebuilt against SR6's mutated netlist, passed with that mutant on and
+failed with survivor 6 on. Only an RTL change or leaving the segmenter out of
+the draw would show it, and we take neither, so it stays a known weakness of
+the check's reach, not of the bench.
+
+At a release run the second bench does not count, and the design's bench
+alone caught 29 of the 30 mutants over all modules in that draw (96.7%,
+above the bar of 26).

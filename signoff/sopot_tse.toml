@@ -24,6 +24,15 @@ built = "build/sopot_tse/views/sopot_tse_ss.lib"
 committed = "views/sopot_tse_ff.lib"
 built = "build/sopot_tse/views/sopot_tse_ff.lib"
 
+# Idle checks
+# The clock gate and descriptor checks bind into the design, which the
+# design's own bench may not do, so they run in a second bench of the same
+# top and count for coverage and mutants only.
+[[extra_bench]]
+top = "sopot_tse_tb"
+files = ["tb/sopot_tse_tb.sv", "tb/tse_idle_checks.sv"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=resets +reset=core"]
+
 # Modes
 [[mode]]
 name = "func"
