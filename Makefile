@@ -200,25 +200,27 @@ signoff-early: $(BUILD)/4_gpl.odb
 # Own checks on the final database
 # Insertion delay is read at SS, TT and FF on the wires of the ECO stage,
 # whose extraction rules have one process corner.
-FINAL := $(BUILD)/9_finish
-FINAL_SPEF := $(BUILD)/8_eco.spef
+FINAL ?= $(BUILD)/9_finish
+FINAL_SPEF ?= $(BUILD)/8_eco.spef
+# The ECO's own checks run on a final database that its own rules build
+FINAL_DEP ?= $(FINAL).gds
 
 .PHONY: insertion insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final own-checks signoff
 
 insertion: insertion-ss insertion-tt insertion-ff
 
 # A static pattern, since make looks up no implicit rule for a phony target
-insertion-ss insertion-tt insertion-ff: insertion-%: $(FINAL).gds
+insertion-ss insertion-tt insertion-ff: insertion-%: $(FINAL_DEP)
 	@INS_DB=$(abspath $(FINAL)).odb INS_CORNER=$* INS_SPEF=$(abspath $(FINAL_SPEF)) \
 		$(OPENROAD) -no_init -exit scripts/clock_insertion.tcl > $(BUILD)/reports/insertion_$*.txt 2>&1; \
 		status=$$?; grep -E "sinks|clock_insertion|Error" $(BUILD)/reports/insertion_$*.txt; exit $$status
 
-ctx-slack-final: $(FINAL).gds
+ctx-slack-final: $(FINAL_DEP)
 	@CTX_DB=$(abspath $(FINAL)).odb CTX_SPEF=$(abspath $(FINAL_SPEF)) CTX_CLOCK_TREE=1 \
 		$(OPENROAD) -no_init -exit scripts/ctx_port_slack.tcl > $(BUILD)/reports/ctx_port_slack_final.txt 2>&1; \
 		status=$$?; grep -E "slack|ctx_port_slack|Error" $(BUILD)/reports/ctx_port_slack_final.txt; exit $$status
 
-slvt-final: $(FINAL).gds
+slvt-final: $(FINAL_DEP)
 	$(PYTHON) scripts/slvt_share.py $(FINAL).def
 
 # Every own check runs, and the target fails if any of them failed
@@ -232,11 +234,18 @@ own-checks:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL).gds views
-	@mkdir -p $(BUILD)/reports
-	@$(MAKE) --no-print-directory own-checks > $(BUILD)/reports/own_checks.txt 2>&1 & own=$$!; \
+# Release 1.1 is built as an ECO on the 1.0 database once that is final, and
+# both configurations are signed off one after the other, with the own checks
+# of both beside them.
+signoff: $(FINAL).gds views ack-finish ack-views ack-tree
+	@mkdir -p $(BUILD)/reports $(ACK_BUILD)/reports
+	@( checks=0; \
+		$(MAKE) --no-print-directory own-checks > $(BUILD)/reports/own_checks.txt 2>&1 || checks=1; \
+		$(MAKE) --no-print-directory ack-own-checks > $(ACK_BUILD)/reports/own_checks.txt 2>&1 || checks=1; \
+		exit $$checks ) & own=$$!; \
 		status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
-		wait $$own || status=1; cat $(BUILD)/reports/own_checks.txt; exit $$status
+		signoff run $(ACK_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ack $(SIGNOFF_ARGS) || status=1; \
+		wait $$own || status=1; cat $(BUILD)/reports/own_checks.txt $(ACK_BUILD)/reports/own_checks.txt; exit $$status
 
 # Continuous integration: model, bench and flow through global placement
 # The function checks and the flow share nothing, so they run side by side,
@@ -250,7 +259,7 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j4 --output-sync=target test-model test-own-checks reset-x signoff-function
+	$(MAKE) -j5 --output-sync=target test-model test-own-checks reset-x signoff-function ack-signoff-function
 
 ci-flow:
 	$(MAKE) THREADS=$(CI_FLOW_THREADS) gpl floorplan-check signoff-early
@@ -359,5 +368,153 @@ scan-sim: $(SCAN_DESIGN)
 
 # The same shift through the final netlist
 .PHONY: scan-sim-final
-scan-sim-final: $(FINAL).gds
+scan-sim-final: $(FINAL_DEP)
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL).odb --work $(BUILD)/scan_sim_final
+
+# Release 1.1: acknowledge-request interval, as a functional ECO
+# The patch in eco/ is applied to a copy of the tree in the build folder. The
+# copy's RTL is synthesised, the changed registers' cones are grafted into
+# the routed, repaired and unfilled 1.0 database, and the result is routed,
+# filled and streamed in a build folder of its own. The 1.0 flow is unchanged.
+ACK_BUILD ?= build/sopot_tse_ack
+ACK_TREE := $(ACK_BUILD)/tree
+ACK_PATCH := eco/ack_interval.patch
+ACK_STAMPS := $(ACK_BUILD)/stamps
+ACK_LOGS := $(ACK_BUILD)/logs
+ACK_CONFIG := signoff/sopot_tse_ack.toml
+ACK_RTL := $(addprefix $(ACK_TREE)/,$(RTL_FILES))
+ACK_COPIED := rtl tb model tests flow design.json
+
+.PHONY: ack-tree ack-synth ack-graft ack-route ack-finish ack-views ack-picture ack-own-checks ack-signoff-function
+
+ack-tree: $(ACK_BUILD)/design.json
+ack-synth: $(ACK_BUILD)/synth/1_synth.v
+ack-graft: $(ACK_BUILD)/8_eco_placed.odb
+ack-route: $(ACK_BUILD)/8_eco.odb
+ack-finish: $(ACK_BUILD)/9_finish.gds
+
+# The own checks below run the 1.0 check rules with BUILD set to the ECO's
+# folder, where those rules already name its files, so the ECO's file rules
+# are left out of that run.
+ifneq ($(abspath $(BUILD)),$(abspath $(ACK_BUILD)))
+
+$(ACK_STAMPS)/tree.inputs: $(ACK_PATCH) $(shell find $(ACK_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+$(ACK_STAMPS)/synth.inputs: $(ACK_RTL) flow/synth.tcl flow/setup.tcl
+$(ACK_STAMPS)/cone.inputs: flow/ack_json.tcl flow/ack_cone.py eco/ack_interval.registers
+$(ACK_STAMPS)/graft.inputs: flow/ack_graft.tcl $(FLOW_COMMON) constraints/func.sdc
+$(ACK_STAMPS)/route.inputs: flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc
+$(ACK_STAMPS)/swap.inputs: flow/ack_swap.tcl $(FLOW_COMMON) constraints/func.sdc
+$(ACK_STAMPS)/finish.inputs: flow/finish.tcl flow/gds.py $(FLOW_COMMON)
+
+$(ACK_STAMPS)/%.inputs: FORCE
+	+$(shell $(PYTHON) scripts/stage_inputs.py $@ $(filter-out FORCE,$^) || echo exit 1)
+
+# Patched copy of the tree
+$(ACK_TREE)/.patched: $(ACK_STAMPS)/tree.inputs
+	@rm -rf $(ACK_TREE)
+	@mkdir -p $(ACK_TREE)
+	cp -r $(ACK_COPIED) $(ACK_TREE)/
+	patch -p1 -s -d $(ACK_TREE) < $(ACK_PATCH)
+	@touch $@
+
+$(ACK_RTL): $(ACK_TREE)/.patched ;
+
+$(ACK_BUILD)/design.json: $(ACK_TREE)/.patched scripts/ack_design.py
+	$(PYTHON) scripts/ack_design.py $(ACK_TREE) $@
+
+# Synthesis of the patched RTL, with the 1.0 script
+$(ACK_BUILD)/synth/1_synth.v: $(ACK_STAMPS)/synth.inputs
+	@mkdir -p $(ACK_LOGS) $(@D)
+	@echo "yosys flow/synth.tcl (patched tree) -> $(ACK_LOGS)/1_synth.log"
+	@BUILD_DIR=$(abspath $(@D)) DESIGN_JSON=$(abspath $(ACK_TREE))/design.json \
+		$(YOSYS) -c $(ACK_TREE)/flow/synth.tcl > $(ACK_LOGS)/1_synth.log 2>&1 || { tail -25 $(ACK_LOGS)/1_synth.log; exit 1; }
+
+# Cones of the changed registers
+$(ACK_BUILD)/ack_cone.tcl: $(ACK_STAMPS)/cone.inputs $(ACK_BUILD)/synth/1_synth.v
+	@ECO_NETLIST=$(abspath $(ACK_BUILD))/synth/1_synth.v ECO_JSON=$(abspath $(ACK_BUILD))/synth/1_synth.json \
+		$(YOSYS) -q -c flow/ack_json.tcl > $(ACK_LOGS)/ack_json.log 2>&1 || { tail -25 $(ACK_LOGS)/ack_json.log; exit 1; }
+	$(PYTHON) flow/ack_cone.py $(ACK_BUILD)/synth/1_synth.json eco/ack_interval.registers $@ \
+		--flops $(ACK_BUILD)/ack_flops.txt
+
+# Graft, placement, scan and clock hookup, repair and global route
+$(ACK_BUILD)/8_eco_placed.odb: $(ACK_STAMPS)/graft.inputs $(ACK_BUILD)/ack_cone.tcl $(BUILD)/8_eco.odb
+	@mkdir -p $(ACK_LOGS)
+	@echo "openroad flow/ack_graft.tcl -> $(ACK_LOGS)/8_ack_graft.log"
+	@BUILD_DIR=$(abspath $(ACK_BUILD)) ECO_BASE_DIR=$(abspath $(BUILD)) \
+		$(OPENROAD) -no_init -exit flow/ack_graft.tcl > $(ACK_LOGS)/8_ack_graft.log 2>&1 || { tail -25 $(ACK_LOGS)/8_ack_graft.log; exit 1; }
+
+# Detailed route of the changed nets, by the 1.0 ECO's route script
+$(ACK_BUILD)/8_eco.odb: $(ACK_STAMPS)/route.inputs $(ACK_BUILD)/8_eco_placed.odb
+	@rm -f $(ACK_BUILD)/reports/8_eco_extra_nets.txt
+	@for attempt in 1 2 3 4; do \
+		full=; [ $$attempt = 4 ] && full=1; \
+		echo "openroad flow/eco_route.tcl -> $(ACK_LOGS)/8_eco_route_$$attempt.log"; \
+		BUILD_DIR=$(abspath $(ACK_BUILD)) ECO_FULL_REROUTE=$$full \
+			$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(ACK_LOGS)/8_eco_route_$$attempt.log 2>&1; \
+		status=$$?; \
+		case $$status in 0) exit 0 ;; 3|4) tail -3 $(ACK_LOGS)/8_eco_route_$$attempt.log ;; *) tail -25 $(ACK_LOGS)/8_eco_route_$$attempt.log; exit 1 ;; esac; \
+	done; echo "ack-route: no attempt routed clean"; exit 1
+
+# Hold swaps of the ECO's own cells on the routed database
+$(ACK_BUILD)/8_ack_swapped.odb: $(ACK_STAMPS)/swap.inputs $(ACK_BUILD)/8_eco.odb
+	@echo "openroad flow/ack_swap.tcl -> $(ACK_LOGS)/8_ack_swap.log"
+	@BUILD_DIR=$(abspath $(ACK_BUILD)) $(OPENROAD) -no_init -exit flow/ack_swap.tcl > $(ACK_LOGS)/8_ack_swap.log 2>&1 \
+		|| { tail -25 $(ACK_LOGS)/8_ack_swap.log; exit 1; }
+
+# Fill and GDS, by the 1.0 scripts
+$(ACK_BUILD)/9_finish.gds: $(ACK_STAMPS)/finish.inputs $(ACK_BUILD)/8_ack_swapped.odb
+	@echo "openroad flow/finish.tcl -> $(ACK_LOGS)/9_finish.log"
+	@BUILD_DIR=$(abspath $(ACK_BUILD)) FINISH_FROM=8_ack_swapped \
+		$(OPENROAD) -no_init -exit flow/finish.tcl > $(ACK_LOGS)/9_finish.log 2>&1 \
+		|| { tail -25 $(ACK_LOGS)/9_finish.log; exit 1; }
+	@echo "klayout flow/gds.py -> $(ACK_LOGS)/9_gds.log"
+	@$(PYTHON_EXE) flow/gds.py $(ACK_BUILD)/9_finish.def $@ > $(ACK_LOGS)/9_gds.log 2>&1 || { tail -25 $(ACK_LOGS)/9_gds.log; exit 1; }
+
+$(ACK_BUILD)/9_finish.odb: $(ACK_BUILD)/9_finish.gds ;
+
+# Hand-off views of 1.1, kept apart from those of 1.0
+ACK_VIEWS := $(ACK_BUILD)/views
+
+ack-views: $(ACK_VIEWS)/sopot_tse.lef $(ACK_VIEWS)/sopot_tse.gds
+
+$(ACK_VIEWS)/%: VIEWS_DB = $(ACK_BUILD)/9_finish.odb
+
+$(ACK_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.odb $(BUILD)/func_model.sdc
+	$(call views_session,$*,$(ACK_VIEWS),extract,ack_views_$*)
+
+$(ACK_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.odb $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib
+	$(call views_session,,$(ACK_VIEWS),extract,ack_views)
+
+$(ACK_VIEWS)/sopot_tse.gds: $(ACK_BUILD)/9_finish.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the block with the ECO's cells marked
+ack-picture: $(ACK_BUILD)/reports/ack_routed.png
+
+$(ACK_BUILD)/reports/ack_routed.png: $(STAMPS)/picture.inputs $(ACK_BUILD)/9_finish.gds
+	$(PYTHON_EXE) flow/block_picture.py $(ACK_BUILD)/9_finish.def $@ --mark $(ACK_BUILD)/reports/ack_cells.txt
+
+endif
+
+# Own checks on the ECO's final database and on the patched RTL
+ACK_OWN_FINAL := insertion-ss insertion-tt insertion-ff ctx-slack-final slvt-final scan-sim-final
+
+ack-own-checks: $(ACK_BUILD)/9_finish.gds ack-views $(ACK_BUILD)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target $(ACK_OWN_FINAL) BUILD=$(ACK_BUILD) FINAL_DEP= || status=1; \
+	$(PYTHON) scripts/reset_x_sim.py --design $(ACK_BUILD)/design.json --build $(ACK_BUILD)/reset_x \
+		--case tests/cases/reset_x/skid_valid_unreset --expect-x egr_tvalid || status=1; \
+	$(PYTHON) scripts/reset_x_sim.py --design $(ACK_BUILD)/design.json --build $(ACK_BUILD)/reset_x || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/setup.tcl \
+		--floorplan $(BUILD)/2_floorplan.def --placed $(ACK_BUILD)/9_finish.def || status=1; \
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(ACK_BUILD)/9_finish.def \
+		--lef tests/cases/views/pin_on_wrong_edge.lef --expect-fail "pin pay_tvalid is on the east edge" || status=1; \
+	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(ACK_BUILD)/9_finish.def \
+		--config $(ACK_CONFIG) --lef $(ACK_VIEWS)/sopot_tse.lef --gds $(ACK_VIEWS)/sopot_tse.gds \
+		--lib $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib || status=1; \
+	[ $$status = 0 ] && echo "ECO own checks passed" || { echo "ECO own checks failed, see above"; exit 1; }
+
+# The ECO configuration's function checks, from the patched tree alone
+ack-signoff-function: $(ACK_BUILD)/design.json
+	signoff run $(ACK_CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ack_function

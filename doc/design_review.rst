@@ -155,6 +155,72 @@ as the design description lists them.
        reading that was not taken and fails on the RTL at clk cycles 4 to
        25, as expected; it is not an own check
 
+Release 1.1 review
+------------------
+
+The release 1.1 plan (the acknowledge-request interval, made as an ECO on
+the 1.0 database) was read once more against the requirements, the 1.0
+interface and the 1.0 plan. The function held in every case worked through
+it (PSN wrap, one-packet and zero-length messages, a commit or a rekey in
+traffic, each reset alone). The faults were in the ECO and in compatibility.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Size goals taken from the patch's synthesis alone count no scan
+       hookup, no clock sinks and no repair. At least seven new flops each
+       reroute a 1.0 scan net and lengthen a leaf clock net, so the ECO
+       would fail its own goals, which could not then be relaxed.
+     - medium
+     - The goals are set before the first detailed route from the cones,
+       the scan and clock hookup and a repair allowance, derived in the
+       plan (section "Size of the ECO"), and no 1.0 cell may move.
+     - ``[[goal]]`` and ``[frozen]`` placement in the 1.1 sign-off run
+   * - E2
+     - The interval bits cross from the SRAM row on the south edge to
+       intake on the north edge as one unbuffered net, and each new scan
+       hop is a short flop-to-flop path, which needed threshold-voltage
+       swaps for hold in 1.0.
+     - medium
+     - The ECO repairs slew, setup and hold on the new nets with every 1.0
+       cell locked and dont_touch, and the two pclk staging flops go on
+       chain 0 ahead of its lockup latch.
+     - setup, hold and slew in the 1.1 sign-off run; scan shift simulation
+       of the 1.1 netlist
+   * - E3
+     - The final 1.0 database has filler in every free site, so no new cell
+       fits without removing filler, which the frozen placement check then
+       counts as moved.
+     - medium
+     - The ECO starts from the routed, repaired database before fill
+       (``8_eco``) and fills again, and ``[frozen]`` compares against that
+       database.
+     - ``[frozen]`` placement in the 1.1 sign-off run
+   * - E4
+     - The 1.0 specification gives ``ID`` as one value, so a 1.0 driver that
+       compares the whole word would refuse a 1.1 block that behaves as 1.0
+       at code 0.
+     - medium
+     - ``ID`` stays 0x54534501. A driver finds the field by writing 3 to
+       ``ACK_INTERVAL`` and reading ``QPCFG`` back, since 1.0 reads those
+       bits as zero.
+     - bench ``+test=ack`` (``ID`` and ``QPCFG`` read back)
+   * - E5
+     - With the specification change only inside the patch, the tree
+       handed over beside the 1.1 views would describe 1.0 alone.
+     - low
+     - The interface specification in the tree describes 1.1 and names the
+       1.0 behaviour (section "Releases"), and the patch holds the RTL,
+       model, bench and vectors.
+     - *Sopot-TSE interface*; the README's release section
+
 Reset cases
 -----------
 

@@ -132,7 +132,7 @@ Byte       Size   Content
 50         2      P_Key
 52         1      resv8a, zero
 53         3      destination queue pair, from the queue-pair row
-56         1      AckReq (bit 7), set on a message's last or only packet
+56         1      AckReq (bit 7), see below
 57         3      PSN
 60         8      RETH virtual address, the request's address
 68         4      RETH R_Key
@@ -141,6 +141,17 @@ Byte       Size   Content
 
 ``Lp`` is the packet's payload length and ``pad = (-Lp) mod 4``. SE is set
 only on the last or only packet of a SEND whose request has bit 9 set.
+
+AckReq is set on the last or only packet of every message. The row's
+acknowledge interval code c (``QPCFG.ACK_INTERVAL``) sets it on more packets:
+with c from 1 to 3, every packet whose 24-bit PSN has its low 2c bits all
+ones also has AckReq, so the responder is asked for an acknowledgement every
+4, 16 or 64 PSNs. The test is on the PSN itself, so it carries on across
+messages and across the wrap at 2^24. Code 0 gives AckReq on the last or only
+packet alone, which is the behaviour of release 1.0. For example, a 17-packet
+message from PSN 0x000005 at code 1 has AckReq on PSNs 0x000007, 0x00000B,
+0x00000F, 0x000013 and on its last packet, PSN 0x000015. AckReq is part of the
+header as sent, so it is covered by the AAD and by the ICRC.
 
 Encryption follows "Recommendation for Block Cipher Modes of Operation:
 Galois/Counter Mode (GCM) and GMAC" with a 96-bit IV made of the row's 32-bit
@@ -229,7 +240,8 @@ Offset  Name         Access Content
 0x050   ``ESN_LO``   RW     ESN bits 31:0
 0x054   ``ESN_HI``   RW     ESN bits 63:32
 0x058   ``SALT``     RW     the 32-bit salt of the IV
-0x05C   ``QPCFG``    RW     bits 23:0 destination QP, bits 26:24 MTU code
+0x05C   ``QPCFG``    RW     bits 23:0 destination QP, bits 26:24 MTU code,
+                            bits 28:27 ``ACK_INTERVAL``
 ======= ============ ====== ===================================================
 
 The key is the 256-bit AES key read as one number, so its first byte is bit
@@ -245,7 +257,7 @@ bit 0        key bits 127:0
 bit 1        key bits 255:128
 bit 2        hash subkey
 bit 3        ESN
-bit 4        salt, destination QP and MTU code
+bit 4        salt, destination QP, MTU code and acknowledge interval
 ============ ================================================================
 
 ============ ==================== ===========================================
@@ -262,6 +274,10 @@ Bits 0 to 2 are kept in the core and reach ``ERROR`` through synchronizers,
 so they appear a few ``pclk`` cycles after the event. They are cleared by
 ``COMMAND.CLEAR_ERRORS``, not by writing ``ERROR``. Bit 3 is kept on the APB
 side and cleared by writing 1 to it.
+
+The row is read once, when a message is looked up, so a commit that changes
+``ACK_INTERVAL`` applies from the next message looked up after it. The
+messages already looked up keep the code they were read with.
 
 Loading a queue-pair row
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +375,16 @@ is released, as seen through the synchronizer: ``req_ready`` and
 rising. An APB transfer whose setup phase fell inside the APB reset completes
 with ``apb_pslverr``. With both resets together and a command in flight,
 ``ERROR.ABORTED`` may read either value afterwards.
+
+Releases
+--------
+
+Release 1.1 adds ``QPCFG.ACK_INTERVAL`` and nothing else. Its ports, its
+other registers and its behaviour at code 0 are those of release 1.0. ``ID``
+reads 0x54534501 in both, because a driver for 1.0 compares the whole word.
+A driver tells the releases apart by writing 3 to ``ACK_INTERVAL`` and
+reading ``QPCFG`` back: release 1.0 reads bits 28:27 as zero. Bits 31:29 of
+``QPCFG`` are reserved in both.
 
 Test mode
 ---------

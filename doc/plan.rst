@@ -408,3 +408,107 @@ attempt keeps one attempt's state out of the next. In T7 a full reroute
 moved coupling capacitance on untouched nets and turned +0.8 ps into
 -7.3 ps, which is why it comes last. With no change, the routed database
 and its SPEF stand.
+
+Release 1.1: acknowledge-request interval
+-----------------------------------------
+
+Release 1.0 asks the responder for an acknowledgement (BTH AckReq) only on
+the last packet of a message. A 1 MiB RDMA WRITE at a 4,096-byte MTU is 256
+packets, so the requester holds its retransmit state for the whole message
+before the first acknowledgement can come back. Release 1.1 lets each queue
+pair ask every 4, 16 or 64 PSNs as well (``QPCFG.ACK_INTERVAL``, see
+*Sopot-TSE interface*, sections "Packet format" and "APB registers"). The
+block was placed and routed when the change came, and its neighbours are
+built against its LEF and Liberty, so 1.1 is an ECO on the 1.0 database and
+not a new run of the flow.
+
+The two interval bits take the path of the row's other lookup fields:
+
+============================== ========================= ==========================================
+Register                       Clock, place              Loads
+============================== ========================= ==========================================
+``stage_ack_interval[1:0]``    pclk, APB slave           ``QPCFG`` write, held like every staging
+                                                         register while a command is in flight
+``wdata_q[60:59]``             clk, qpcfg SRAM wrapper   on a commit with ``ROW_MASK`` bit 4, as in
+                                                         1.0 (where they loaded zero)
+``rdata[60:59]``               clk, qpcfg SRAM wrapper   on every table read, beside the other
+                                                         read-data registers
+``msg_ack_interval[1:0]``      clk, request intake       with the row's other lookup fields
+``ack_req_q``                  clk, segmenter            in PLAN, beside ``last_q``, from the
+                                                         packet's ESN and the code
+============================== ========================= ==========================================
+
+Header byte 56 bit 7 then comes from ``ack_req_q`` instead of ``last_q``.
+The AckReq decision is made where the packet's PSN is formed and is stored
+with the other header fields, so the header-pick path into egress, which
+was among the worst paths at SS, gains no logic. The read-data registers of
+bits 60:59, which 1.0 left out because nothing read them, come back beside
+the SRAM, and from there the bits cross the block to intake with one
+register stage, as the other lookup fields do.
+
+ECO
+~~~
+
+The 1.0 RTL, flow scripts and configuration stay as they are, and ``make
+finish`` still builds the 1.0 database bit for bit. The RTL, model, bench
+and vector changes are one patch, ``eco/ack_interval.patch``, which make
+applies to a copy of the tree in ``build/sopot_tse_ack/tree``. The interface
+specification in the tree describes 1.1.
+
+The ECO stage works on the 1.0 database after its timing ECO and before
+fill (``8_eco``), since the filled one has no free site:
+
+#. The patched RTL is synthesised with the 1.0 synthesis script. Register
+   names are the same in both netlists, and gate names are not.
+#. For each register that the patch adds or changes
+   (``eco/ack_interval.registers``), the fan-in cone of its D input is
+   taken from the patched netlist back to registers, SRAM outputs and
+   ports (``flow/ack_cone.py``). A port is read behind its input buffer,
+   as the 1.0 logic reads it.
+#. The cones are copied into the database with new names
+   (``eco_g``), the new registers become scan flops, and the changed
+   registers' D pins move to the copied logic. Gates left driving nothing
+   are removed, back through their inputs.
+#. Each new cell starts at the mean of the cells it connects to, and the
+   legalizer places the new cells with every 1.0 cell locked.
+#. Each new register takes the leaf clock net of the nearest ungated 1.0
+   register of its clock, and joins a scan chain just ahead of a 1.0
+   register of that clock, on a chain that is still at its shortest. The
+   two pclk staging registers go on chain 0 just ahead of its lockup latch.
+#. Timing is repaired with every 1.0 cell and net marked dont_touch, so
+   only new cells are sized and only nets that reach new cells are
+   buffered. The 1.0 nets keep their extracted parasitics and the new ones
+   are estimated from placement.
+#. The nets whose pins changed lose their wires and are routed again by the
+   1.0 ECO's route script, then the block is filled and streamed by the 1.0
+   finish scripts.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The sign-off configuration of 1.1 (``signoff/sopot_tse_ack.toml``) bounds
+the ECO's size. The bounds were set from the patched netlist's cones and the
+graft's counts while the ECO's first detailed route ran, before any routed
+figure had been read:
+
+====================== ===== ================================================================
+Figure                 Bound Derivation
+====================== ===== ================================================================
+cells moved            0     every 1.0 cell is locked
+cells resized          0     every 1.0 cell is dont_touch
+cells added            145   103 cone gates and 7 registers, and five repair buffers for
+                             each new register (35), the most that hold repair at an SRAM
+                             pin needs in this kit
+cells removed          18    the next-state gates of the six changed registers (16 gates
+                             and 2 tie cells), which nothing else reads
+nets rerouted          400   the graft's 237 nets, two for each repair buffer of the
+                             allowance (70) and the nets of a cell whose pin the router
+                             finds without access (four a time, up to three times), 319 in
+                             all, with the rest for nets that the router moves beside them
+====================== ===== ================================================================
+
+The graft's 237 nets are the cones' 103 nets and 13 register inputs, the
+1.0 nets that the cones read, the scan and clock nets of the hookup, and
+the inputs of the removed gates. Each new register adds two scan nets (its
+own output, and the predecessor's output that now reaches it) and one leaf
+clock net.

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--mark", help="file of cell names to draw as ECO cells, one a line")
 parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
 args = parser.parse_args()
@@ -21,6 +22,7 @@ UNIT_COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
 NEUTRAL = 0xb4b4b4
 MACRO = 0x5a5a5a
 MESH = {"M8": 0x202020, "M9": 0x6a3d9a}
+MARKED = 0xe41a1c
 INTERFACES = {"req": "work requests", "pay": "payload", "egr": "egress", "apb": "APB",
               "clk": "clocks", "pclk": "clocks", "rst": "resets", "presetn": "resets",
               "scan": "scan", "test": "scan"}
@@ -76,6 +78,11 @@ def sram_label(name):
 
 
 # Placed instances
+marked_names = set()
+if args.mark:
+    with open(args.mark) as names:
+        marked_names = {line.strip() for line in names if line.strip()}
+marked = []
 cells = defaultdict(list)
 macros = []
 for name, master, x, y, orient in re.findall(
@@ -90,6 +97,8 @@ for name, master, x, y, orient in re.findall(
         macros.append((sram_label(name), master, box))
     else:
         cells[unit_of(name)].append(box)
+    if name in marked_names:
+        marked.append(box)
 
 for unit in [unit for unit in cells if unit and len(cells[unit]) < SMALL_UNIT]:
     cells[None] += cells.pop(unit)
@@ -174,6 +183,14 @@ for short_name, master, box in macros:
     label(short_name, box.center().x, box.top - 4, 0.8 * text_height, True)
     label(master.split("_")[-1], box.center().x, box.top - 7.5, 0.6 * text_height, True)
 
+# ECO cells, each with a ring that shows at the picture's scale
+if args.mark:
+    if len(marked) != len(marked_names):
+        raise SystemExit("%d of %d marked cells found in %s" % (len(marked), len(marked_names), args.def_file))
+    marked_shapes = new_layer(MARKED, 0, MARKED, 2)
+    for box in marked:
+        marked_shapes.insert(box.enlarged(1.2, 1.2))
+
 # Pins and side labels
 mark_length = 2.4
 mark_width = 0.24
@@ -209,6 +226,8 @@ columns.append([
     (mesh_shapes["M8"], "M8 horizontal power strap (%d)" % len(straps["M8"])),
     (mesh_shapes["M9"], "M9 vertical power strap (%d)" % len(straps["M9"])),
     (pin_shapes, "signal pin (%d)" % sum(len(members) for members in pin_sides.values()))])
+if args.mark:
+    columns[-1].append((marked_shapes, "ECO cell (%d)" % len(marked)))
 rows = max(len(column) for column in columns)
 x = die.left - offset
 legend_top = die.bottom - offset - text_height
