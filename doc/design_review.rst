@@ -3,7 +3,8 @@ Design review
 
 The table holds the faults found in the plan before design work began
 (R1 to R12), in a second reading of it (S1 to S4), and by the reset sweeps
-of the bench (S5). Each row gives the case
+of the bench (S5). The plan of release 1.1 was read on its own, and its
+faults (E1 to E5) are in the section "Release 1.1 review" below. Each row gives the case
 that broke the plan, the fix that the plan and the specification now carry,
 and the test or run that covers it. Bench runs are named by their plusargs,
 as the design description lists them.
@@ -220,6 +221,13 @@ traffic, each reset alone). The faults were in the ECO and in compatibility.
        1.0 behaviour (section "Releases"), and the patch holds the RTL,
        model, bench and vectors.
      - *Sopot-TSE interface*; the README's release section
+
+The field itself is covered by the patched bench's run ``+test=ack``: each
+code on messages of 1, 3, 4, 17 and 70 packets and a zero-length one, PSNs
+that wrap at 2^24 inside a message, a commit that changes the code during
+traffic on the same queue pair and on another, a core reset in mid-traffic
+with codes set, and ``QPCFG`` and ``ID`` read back. To stay within twelve
+runs, the patched bench runs the ``tlast`` cases inside its ``contexts`` run.
 
 Reset cases
 -----------

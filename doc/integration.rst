@@ -369,6 +369,64 @@ commit of the whole row (mask 0x1F) with a fresh ESN and salt. Software must
 never commit a key with an ESN that was already used under it, because the
 block derives each nonce from the salt and the ESN alone.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the acknowledge-request interval (``QPCFG.ACK_INTERVAL``,
+see *Sopot-TSE interface*, sections "Packet format" and "Releases"). It is an
+ECO on the 1.0 database, so the block keeps its outline, pins, SRAMs, grid
+and clock tree, and a chip built against the 1.0 LEF takes 1.1 without a
+change to its floorplan. Its views are in ``views/sopot_tse_ack`` and are
+written by ``make ack-views`` into ``build/sopot_tse_ack/views``.
+
+=============================== ===============================================================
+Item                            Change from 1.0
+=============================== ===============================================================
+ports                           none: the same names, directions, pin shapes, layers and
+                                order, which the 1.1 sign-off run compares with 1.0's
+register map                    ``QPCFG`` bits 28:27 are ``ACK_INTERVAL``, read back as
+                                written. ``ID`` is unchanged (0x54534501), and a driver tells
+                                the releases apart by writing 3 to the field and reading it
+                                back. With the field at 0 the block sends exactly what 1.0
+                                sends
+Liberty                         the same 1,524 arcs on the same pins, with the values of the
+                                1.1 database and its own extraction (table below)
+clock tree                      seven new registers on existing leaf nets, and no new clock
+                                cell
+scan                            the same eight chains with seven more flops: chain 0 holds
+                                1,576 (the two new ``pclk`` flops just ahead of its lockup
+                                latch), the others 1,575
+=============================== ===============================================================
+
+The bits of the interval travel with the other fields of the queue pair's
+row, and AckReq is worked out when each packet's PSN is formed, so no new
+path reaches a port register. Software that never writes bits 28:27 sees the
+1.0 block.
+
+The table gives how far the worst arc of each interface moved from the 1.0
+model to the 1.1 model, in ps, read at the 5.76 fF point of the output
+tables. Only the APB arcs move by more than 1 ps, because the ECO's new read
+and write logic sits on the APB registers and its wires pass beside them.
+The largest single change is the hold of ``apb_pwrite`` at SS, from -69.2 to
+-23.8 ps, and the largest on an output is ``apb_prdata[24]``, 44 ps later at
+SS, both well inside the 2.5 ns APB budget.
+
+============ ======== ======= ======= =================== ===================
+Interface    Corner   Setup   Hold    Clock-to-output max Clock-to-output min
+============ ======== ======= ======= =================== ===================
+requests     SS       +0.1    +0.7    0.0                 0.0
+payload      SS       +0.1    -0.1    0.0                 0.0
+egress       SS       0.0     -0.1    0.0                 -0.1
+APB          SS       +8.3    +0.5    +18.1               +0.4
+requests     FF       0.0     +0.7    0.0                 0.0
+payload      FF       +0.1    0.0     0.0                 0.0
+egress       FF       0.0     -0.1    -0.1                -0.1
+APB          FF       +9.3    +0.4    +9.4                +0.4
+============ ======== ======= ======= =================== ===================
+
+The ECO's views are written by the 1.0 view script, so their first line
+names ``make views`` as the writer. The 1.1 LEF equals the 1.0 LEF.
+
 Test
 ----
 

@@ -275,10 +275,6 @@ so they appear a few ``pclk`` cycles after the event. They are cleared by
 ``COMMAND.CLEAR_ERRORS``, not by writing ``ERROR``. Bit 3 is kept on the APB
 side and cleared by writing 1 to it.
 
-The row is read once, when a message is looked up, so a commit that changes
-``ACK_INTERVAL`` applies from the next message looked up after it. The
-messages already looked up keep the code they were read with.
-
 Loading a queue-pair row
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -290,6 +286,10 @@ either the whole old row or the whole new one. ``STATUS.BUSY`` is set from the
 ``pclk`` cycles after the row is written. Staging registers are not reset, so software
 writes every field that the mask selects before each commit. A rekey during
 traffic is one commit with the mask 0x1F, with a fresh ESN and salt.
+
+The row is read once, when a message is looked up, so a commit that changes
+``ACK_INTERVAL`` applies from the next message looked up after it. The
+messages already looked up keep the code they were read with.
 
 Command handshake
 ~~~~~~~~~~~~~~~~~

@@ -40,6 +40,10 @@ T9    32b36b5   route    +18.7    0         -4.7   n/a      0      19,606    n/a
 T9    9063ea2   eco      +18.7    0         +4.1   n/a      0      19,606    n/a
 T9    9063ea2   final    +18.7    0         +4.1   n/a      0      19,606    98,139
 T10   22d5776   final    +18.7    0         +4.1   n/a      0      19,606    98,139
+T11   (working) graft    +18.7    0         n/a    n/a      n/a    19,615    98,231
+T11   (working) route    +11.4    0         -0.02  n/a      0      19,615    98,231
+T11   (working) swap     +11.4    0         +4.1   n/a      0      19,615    98,231
+T11   (working) final    +11.4    0         +4.1   n/a      0      19,615    98,231
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -73,6 +77,9 @@ SR5   9063ea2   T9 final   PASS: 29 checks passed (setup +18.7 ps, hold +4.1 ps,
 SR5r  4726455   T9 final   PASS with --release: 30 checks passed, figures within 2% of SR5
 SR6   22d5776   T10 final  PASS: 29 checks passed, every own check passed; one ``make signoff``
                            from an empty build folder (the closing run)
+SR7   (working) T11 final  PASS with ``signoff/sopot_tse_ack.toml``: 30 checks passed (setup
+                           +11.4 ps, hold +4.1 ps, ir 1.89%, frozen, size goals); every own
+                           check of the 1.1 database passed
 SR6r  fa1876b   T10 final  PASS with --release: 30 checks passed, record within 2% of SR6; the
                            release 1.0
 ===== ========= ========== ========================================================================
@@ -144,3 +151,11 @@ in a clean clone of ``22d5776`` with an empty build folder. Every database
 from synthesis to the filled one is bit for bit T9's, so its row repeats
 T9's final row, and its sign-off run SR6 gave SIGNOFF PASS with every own
 check passing.
+
+T11 is release 1.1, the acknowledge-interval ECO, built by ``make
+ack-finish`` in the working checkout on T10's 1.0 database before fill. Its
+graft row reads setup on the 1.0 SPEF with the new nets estimated from
+placement, its route row is the ECO route's own extraction, and its swap row
+follows one threshold-voltage swap of a new register for hold. Its cell
+count is the final netlist's standard cells without fill (98,139 in 1.0,
+plus 110 added and 18 removed). The record is ``runs/t11_ack_eco.rst``.

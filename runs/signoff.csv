@@ -15,3 +15,19 @@ sopot_tse,setup_slack_ns,0.018651
 sopot_tse,synth_cells,84652
 sopot_tse,timed_endpoints,51910
 sopot_tse,wire_length_um,643793
+sopot_tse_ack,bench_packet_cycles,1799
+sopot_tse_ack,bench_round_units,2
+sopot_tse_ack,cell_area_um2,13837.4
+sopot_tse_ack,core_area_um2,34542
+sopot_tse_ack,die_area_um2,36176.4
+sopot_tse_ack,excepted_endpoints,4290
+sopot_tse_ack,exceptions,26
+sopot_tse_ack,hold_slack_ns,0.004113
+sopot_tse_ack,max_delays_ns,15.941
+sopot_tse_ack,packet_cycles_times_units,3598
+sopot_tse_ack,period_ns,0.941
+sopot_tse_ack,power_mw,72.2713
+sopot_tse_ack,setup_slack_ns,0.011388
+sopot_tse_ack,synth_cells,84605
+sopot_tse_ack,timed_endpoints,51939
+sopot_tse_ack,wire_length_um,646292

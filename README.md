@@ -40,37 +40,68 @@ configuration, bench and records of that commit, printed SIGNOFF PASS with
 SR6's), in 35 minutes. The views in `views/` are T10's. The commits after
 `fa1876b` change only records and documents.
 
+Release 1.1 adds a per-queue-pair acknowledge-request interval
+(`QPCFG.ACK_INTERVAL`: AckReq every 4, 16 or 64 PSNs as well as on the last
+packet of each message). It is made as an ECO on the 1.0 database, so the
+floorplan, pins, SRAMs, clock tree and every 1.0 cell stay where they are
+and `make finish` still builds the 1.0 database bit for bit. The RTL, model,
+bench and vector changes are one patch, `eco/ack_interval.patch`, which
+make applies to a copy of the tree in the build folder. The ECO stage grafts
+the changed registers' fan-in cones from the patched RTL's synthesis into
+the routed, unfilled 1.0 database, and `signoff/sopot_tse_ack.toml` signs it
+off with the same limits, a `[frozen]` table against that database and
+goals on the ECO's size. The interface specification in `doc/` describes
+1.1, whose code 0 is the 1.0 behaviour.
+
+Release 1.1 is not signed off yet. Its first build, run T11 (`make
+ack-finish` in the working checkout, on T10's 1.0 database), and that
+build's sign-off run SR7 (`signoff run signoff/sopot_tse_ack.toml -j 12
+--record`) gave SIGNOFF PASS with 30 checks passed, the `[frozen]` table and the ECO's size goals among them (110 cells added against a bound of 145, 18 removed against 18, none moved or resized, 312 nets rerouted against 400), and every own check of the 1.1 database and the
+patched RTL passed (`make ack-own-checks`). The closing run that the release
+needs has not been made: one `make signoff` from a clean checkout with an
+empty build folder, which builds 1.0, then the ECO, and signs off both
+configurations. The record is [runs/t11_ack_eco.rst](runs/t11_ack_eco.rst).
+The ECO added 110 cells (103 gates and 7 registers) and removed 18, moved
+and resized no 1.0 cell, and swapped one of its own registers from LVT to
+RVT for hold.
+
+![Release 1.1 with the ECO's cells](runs/ack_routed.png)
+
+The picture is T11's final block, drawn by `make ack-picture`, with the
+ECO's 110 cells ringed in red.
+
 ## Targets and results
 
-Figures come from run T10 (RTL `9d2df18`, flow and configuration of
+Figures for 1.0 come from run T10 (RTL `9d2df18`, flow and configuration of
 `22d5776`, 12 threads, in a clean clone with an empty build folder) and its
 sign-off run SR6 (12 jobs), unless the run column says otherwise. T10 is bit
 for bit T9, so the figures that earlier records quote for T9 and SR5 are the
-same.
+same. The last column gives release 1.1 from T11 and its sign-off run SR7
+(12 jobs), with the own checks of `make ack-own-checks` on T11's database.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 |
-| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 |
-| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals |
-| Round units | 2 or 3 | 2 | T1 |
-| Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 |
-| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check |
-| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 |
-| Utilization at floorplan | 53% | 53.0% | T10, floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check |
-| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 |
-| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 |
-| Router markers | none | 0 on the final database | SR6 |
-| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 |
-| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check |
-| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench |
+| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) |
+|---|---|---|---|---|
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT |
+| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles |
+| Round units | 2 or 3 | 2 | T1 | 2 |
+| Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run | at most 4 cycles |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) |
+| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) |
+| Utilization at floorplan | 53% | 53.0% | T10, floorplan check | unchanged (frozen) |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged |
+| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) |
+| Router markers | none | 0 on the final database | SR6 | 0 |
+| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed |
+| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check | unchanged (frozen placement) |
+| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench | the same sweeps on the patched bench |
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -87,13 +118,18 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, and beside them the flow through global placement, the floorplan check and `signoff --early`; 24 minutes in a clean clone of `9e510e4` with an empty HOME and nothing else running, against an aim of 20. The three function runs end within 9 minutes (bench 251 s, coverage 282 s, mutants 498 s), and the flow through global placement (about 23 minutes, 15 of them in global placement) is now the longest |
-| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, `signoff run` and every own check; several hours |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for release 1.1 on the patched tree, and beside them the flow through global placement, the floorplan check and `signoff --early`. Before the 1.1 checks joined it, it took 24 minutes in a clean clone of `9e510e4` with an empty HOME and nothing else running, against an aim of 20, with the flow through global placement (about 23 minutes) the longest part; it has not been timed since |
+| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both; over five hours |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
 | `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table |
 | `make abort-while-busy` | the bench's core-reset run under the reading that the specification did not take (a commit in flight for as long as `STATUS.BUSY` is set); fails on the RTL as expected and is not an own check (design review S5) |
 | `make picture` | the picture above, from the final database |
+| `make ack-finish` | release 1.1: the patched tree, its synthesis, the graft into the 1.0 database, route, hold swaps, fill and GDS, in `build/sopot_tse_ack` |
+| `make ack-views` | the 1.1 hand-off views, into `build/sopot_tse_ack/views` |
+| `make ack-own-checks` | the own checks on the 1.1 database and the patched RTL |
+| `make ack-picture` | the 1.1 block with the ECO's cells marked |
+| `make ack-signoff-function` | `signoff` on lock, design and bench of the 1.1 configuration (part of `make ci`) |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
 `build/` is a scratch folder and is never committed. A flow stage reruns
@@ -116,3 +152,5 @@ SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`.
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
+| `eco/` | the release 1.1 patch (RTL, model, bench and vectors) and the list of registers it changes |
+| `views/` | the committed LEF and SS and FF Liberty of 1.0, and of 1.1 in `views/sopot_tse_ack` |
