@@ -16,7 +16,7 @@ The picture is the final routed block of runs T9 and T10 (212 x 171 um), drawn b
 row on the south edge, the signal pins on their edges and the M8 and M9
 supply mesh.
 
-The block is signed off. Run T10, one `make signoff THREADS=12
+Release 1.0 of the block is signed off. Run T10, one `make signoff THREADS=12
 SIGNOFF_ARGS=--record` in a clean clone of `22d5776` with an empty build
 folder, built the flow to GDS with the ECO and the hand-off views, and its
 sign-off run SR6 printed SIGNOFF PASS with 29 checks passed (setup +18.7 ps
@@ -38,7 +38,9 @@ signoff/sopot_tse.toml --release -j 12` on T10's final database, with the
 configuration, bench and records of that commit, printed SIGNOFF PASS with
 30 checks passed, the record check among them (its 18 figures within 2% of
 SR6's), in 35 minutes. The views in `views/` are T10's. The commits after
-`fa1876b` change only records and documents.
+`fa1876b` up to `9f15cc8` change only records and documents. Later commits
+add release 1.1 and a second bench for the idle checks, and leave the 1.0
+RTL and flow as they are.
 
 Release 1.1 adds a per-queue-pair acknowledge-request interval
 (`QPCFG.ACK_INTERVAL`: AckReq every 4, 16 or 64 PSNs as well as on the last
@@ -61,9 +63,8 @@ patched RTL passed (`make ack-own-checks`). The closing run that the release
 needs has not been made: one `make signoff` from a clean checkout with an
 empty build folder, which builds 1.0, then the ECO, and signs off both
 configurations. The record is [runs/t11_ack_eco.rst](runs/t11_ack_eco.rst).
-The ECO added 110 cells (103 gates and 7 registers) and removed 18, moved
-and resized no 1.0 cell, and swapped one of its own registers from LVT to
-RVT for hold.
+The 110 added cells are 103 gates and 7 registers, and the ECO swapped one
+of its own registers from LVT to RVT for hold.
 
 ![Release 1.1 with the ECO's cells](runs/ack_routed.png)
 
