@@ -160,10 +160,12 @@ check's run on the tree with the second bench caught all 30 mutants over
 all modules and all 20 in control logic, survivor 6 among them (caught by the
 stalls run). The descriptor check finds no ``tse_segmenter`` in that netlist,
 so it acts only in the RTL runs of the coverage check. The descriptor mutant
-was not drawn in that run or in the CI runs since, but the draw has picked it
-on the same RTL before (SR5, SR6). When it is drawn, it survives: the second
-bench, rebuilt against SR6's mutated netlist, passed with that mutant on and
-failed with survivor 6 on. Only an RTL change or leaving the segmenter out of
+was not drawn in that run, but the draw picks it on the same RTL in other
+runs (SR5, SR6, the CI run of ``11ba00c``, and SR7 on the patched RTL), and
+then it survives: the second bench, rebuilt against SR6's mutated netlist,
+passed with that mutant on and failed with survivor 6 on. The CI run of
+``11ba00c`` passed with 30 of 30 over all modules and 19 of 20 in control
+logic, survivor 103 the only one. Only an RTL change or leaving the segmenter out of
 the draw would show it, and we take neither, so it stays a known weakness of
 the check's reach, not of the bench.
 

@@ -141,4 +141,6 @@ netlist (``runs/mutants.rst``), so they could not catch it there.
 
 What was not run: the closing run of 1.1 (one ``make signoff`` from an empty
 build folder, building 1.0 and then the ECO), and the release run on the
-1.1 configuration. CI with the 1.1 checks has not been timed.
+1.1 configuration. CI with the 1.1 checks passed in 25 min 10 s in a clean
+clone of ``11ba00c`` with an empty HOME and nothing else running (the 1.1
+bench 16 of 16), against an aim of 20 minutes.
