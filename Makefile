@@ -2,6 +2,7 @@
 
 # Settings
 BUILD ?= build/sopot_tse
+ACK_BUILD ?= build/sopot_tse_ack
 DESIGN_JSON ?= design.json
 THREADS ?= 4
 PYTHON ?= python3
@@ -230,22 +231,42 @@ own-checks:
 		&& echo "own checks passed" || { echo "own checks failed, see the make errors above"; exit 1; }
 
 # The whole sign-off from a clean checkout: the flow to GDS, the views,
-# the sign-off command and, beside it, the own checks
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# release 1.1's ECO on the 1.0 database and its views, the sign-off command
+# on both configurations and every own check of both
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Cores for each of the two sign-off runs, which run side by side
+SIGNOFF_JOBS ?= 7
 
-# Release 1.1 is built as an ECO on the 1.0 database once that is final, and
-# both configurations are signed off one after the other, with the own checks
-# of both beside them.
-signoff: $(FINAL).gds views ack-finish ack-views ack-tree
+# Order. The ECO's synthesis runs beside the 1.0 flow, and its graft and
+# route start once the unfilled 1.0 database is written, beside the 1.0 fill,
+# GDS and views. The ECO's detailed route takes 31 GB of the machine's 47,
+# and a sign-off run beside it was killed for memory once, so both sign-off
+# runs and both sets of own checks wait for that route (order-only). Then the
+# 1.0 sign-off run and own checks, the ECO's hold swaps, fill and views, and
+# the 1.1 sign-off run and own checks run side by side. Each sign-off run
+# prints its report when it ends, and the own checks' output follows.
+SIGNOFF_AFTER := $(ACK_BUILD)/8_eco.odb
+
+.PHONY: signoff signoff-full signoff-ack signoff-own signoff-ack-own
+
+signoff:
 	@mkdir -p $(BUILD)/reports $(ACK_BUILD)/reports
-	@( checks=0; \
-		$(MAKE) --no-print-directory own-checks > $(BUILD)/reports/own_checks.txt 2>&1 || checks=1; \
-		$(MAKE) --no-print-directory ack-own-checks > $(ACK_BUILD)/reports/own_checks.txt 2>&1 || checks=1; \
-		exit $$checks ) & own=$$!; \
-		status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
-		signoff run $(ACK_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ack $(SIGNOFF_ARGS) || status=1; \
-		wait $$own || status=1; cat $(BUILD)/reports/own_checks.txt $(ACK_BUILD)/reports/own_checks.txt; exit $$status
+	@status=0; $(MAKE) --no-print-directory -k -j6 --output-sync=target \
+		signoff-full signoff-ack signoff-own signoff-ack-own || status=1; \
+		cat $(BUILD)/reports/own_checks.txt $(ACK_BUILD)/reports/own_checks.txt; exit $$status
+
+signoff-full: $(FINAL).gds views | $(SIGNOFF_AFTER)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
+
+signoff-ack: ack-finish ack-views ack-tree
+	signoff run $(ACK_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ack $(SIGNOFF_ARGS)
+
+signoff-own: $(FINAL).gds views | $(SIGNOFF_AFTER)
+	@$(MAKE) --no-print-directory own-checks > $(BUILD)/reports/own_checks.txt 2>&1
+
+signoff-ack-own: ack-finish ack-views ack-tree
+	@$(MAKE) --no-print-directory ack-own-checks > $(ACK_BUILD)/reports/own_checks.txt 2>&1
 
 # Continuous integration: model, bench and flow through global placement
 # The function checks and the flow share nothing, so they run side by side,
@@ -376,7 +397,6 @@ scan-sim-final: $(FINAL_DEP)
 # copy's RTL is synthesised, the changed registers' cones are grafted into
 # the routed, repaired and unfilled 1.0 database, and the result is routed,
 # filled and streamed in a build folder of its own. The 1.0 flow is unchanged.
-ACK_BUILD ?= build/sopot_tse_ack
 ACK_TREE := $(ACK_BUILD)/tree
 ACK_PATCH := eco/ack_interval.patch
 ACK_STAMPS := $(ACK_BUILD)/stamps
@@ -402,7 +422,7 @@ $(ACK_STAMPS)/tree.inputs: $(ACK_PATCH) $(shell find $(ACK_COPIED) -type f -not 
 $(ACK_STAMPS)/synth.inputs: $(ACK_RTL) flow/synth.tcl flow/setup.tcl
 $(ACK_STAMPS)/cone.inputs: flow/ack_json.tcl flow/ack_cone.py eco/ack_interval.registers
 $(ACK_STAMPS)/graft.inputs: flow/ack_graft.tcl $(FLOW_COMMON) constraints/func.sdc
-$(ACK_STAMPS)/route.inputs: flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc
+$(ACK_STAMPS)/route.inputs: flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc eco/ack_route_extra_nets.txt
 $(ACK_STAMPS)/swap.inputs: flow/ack_swap.tcl $(FLOW_COMMON) constraints/func.sdc
 $(ACK_STAMPS)/finish.inputs: flow/finish.tcl flow/gds.py $(FLOW_COMMON)
 
@@ -444,8 +464,16 @@ $(ACK_BUILD)/8_eco_placed.odb: $(ACK_STAMPS)/graft.inputs $(ACK_BUILD)/ack_cone.
 		$(OPENROAD) -no_init -exit flow/ack_graft.tcl > $(ACK_LOGS)/8_ack_graft.log 2>&1 || { tail -25 $(ACK_LOGS)/8_ack_graft.log; exit 1; }
 
 # Detailed route of the changed nets, by the 1.0 ECO's route script
+# In every first attempt of T11, the router stopped after 20 to 35 minutes
+# with DRT-1231 at the SI pin of u_keystream.u_tag_fifo.storage_q[3][31], a
+# 1.0 flop more than 5 um from any new cell, and the second attempt, with
+# that flop's four signal nets routed again, routed clean. Those nets are
+# listed in eco/ack_route_extra_nets.txt, in the order the first attempt
+# wrote them, and seed the list of nets routed again, so the first attempt
+# here is T11's second. The attempt loop still handles any new stop.
 $(ACK_BUILD)/8_eco.odb: $(ACK_STAMPS)/route.inputs $(ACK_BUILD)/8_eco_placed.odb
-	@rm -f $(ACK_BUILD)/reports/8_eco_extra_nets.txt
+	@mkdir -p $(ACK_BUILD)/reports
+	@cp eco/ack_route_extra_nets.txt $(ACK_BUILD)/reports/8_eco_extra_nets.txt
 	@for attempt in 1 2 3 4; do \
 		full=; [ $$attempt = 4 ] && full=1; \
 		echo "openroad flow/eco_route.tcl -> $(ACK_LOGS)/8_eco_route_$$attempt.log"; \
