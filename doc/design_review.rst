@@ -229,6 +229,11 @@ traffic on the same queue pair and on another, a core reset in mid-traffic
 with codes set, and ``QPCFG`` and ``ID`` read back. To stay within twelve
 runs, the patched bench runs the ``tlast`` cases inside its ``contexts`` run.
 
+The 1.1 sign-off run that covers E1 to E3 and the patched bench's runs is
+SR9, in the closing run T12 at ``568f403`` (one ``make signoff`` from an
+empty build folder), and the release run SR9r on the same database passed
+with them.
+
 Reset cases
 -----------
 

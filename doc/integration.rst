@@ -12,7 +12,8 @@ place, time, power and test the block.
 The figures come from run T9, read on its final database and on the views
 that ``make views`` wrote from it, unless a table says otherwise. The
 closing run T10, signed off in SR6, rebuilt that database and those views
-bit for bit, so they are the release's figures too. T9's
+bit for bit, so they are the release's figures too, and so did the closing
+run T12 (SR8) that built 1.1 after it. T9's
 layout is T8's detailed route, bit for bit, with 25 cells swapped from LVT
 to RVT by the ECO and no wire changed, so the outline, pin, grid and clock
 tree tables carry T8's measurements and name T8. Each table
@@ -378,6 +379,10 @@ ECO on the 1.0 database, so the block keeps its outline, pins, SRAMs, grid
 and clock tree, and a chip built against the 1.0 LEF takes 1.1 without a
 change to its floorplan. Its views are in ``views/sopot_tse_ack`` and are
 written by ``make ack-views`` into ``build/sopot_tse_ack/views``.
+The 1.1 figures below come from run T11 and its sign-off run SR7. The
+closing run T12 at ``568f403`` rebuilt the 1.0 database and then the ECO from
+an empty build folder, and its 1.1 database and views are T11's bit for bit,
+so T12's sign-off run SR9 stands behind these figures too.
 
 =============================== ===============================================================
 Item                            Change from 1.0

@@ -44,6 +44,8 @@ T11   (working) graft    +18.7    0         n/a    n/a      n/a    19,615    98,
 T11   (working) route    +11.4    0         -0.02  n/a      0      19,615    98,231
 T11   (working) swap     +11.4    0         +4.1   n/a      0      19,615    98,231
 T11   (working) final    +11.4    0         +4.1   n/a      0      19,615    98,231
+T12   568f403   final    +18.7    0         +4.1   n/a      0      19,606    98,139
+T12   568f403   ack      +11.4    0         +4.1   n/a      0      19,615    98,231
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -82,6 +84,11 @@ SR7   (working) T11 final  PASS with ``signoff/sopot_tse_ack.toml``: 30 checks p
                            check of the 1.1 database passed
 SR6r  fa1876b   T10 final  PASS with --release: 30 checks passed, record within 2% of SR6; the
                            release 1.0
+SR8   568f403   T12 final  PASS: 28 checks passed, lock not applicable (no lock folder beside the
+                           clone); figures SR6's but mutants 30 of 30; one ``make signoff``
+SR9   568f403   T12 ack    PASS with ``signoff/sopot_tse_ack.toml``: 29 checks passed, lock not
+                           applicable (as SR8); figures SR7's; every own check passed
+SR9r  568f403   T12 ack    running at this commit: the 1.1 release run
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -90,7 +97,9 @@ Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t6_second_full_pass` (with the bank array trial and SR2),
 :doc:`t7_third_full_pass` (with SR3), :doc:`t8_closure` (with SR4),
 :doc:`t9_closing` (with the ECO trials and SR5), :doc:`t10_closing` (the
-closing run with SR6, the release run SR6r and the bench build time).
+closing run with SR6, the release run SR6r and the bench build time),
+:doc:`t11_ack_eco` (the 1.1 ECO with SR7), :doc:`t12_closing` (the closing
+run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of
@@ -106,8 +115,9 @@ the counter bank array trial on T6's scan database, placed but not routed.
 ``routed.png`` is drawn by ``flow/block_picture.py`` (``make picture``) from
 the T9 final DEF, and
 ``sr1_worst_paths.txt`` holds the worst setup and hold paths of SR1's timing
-reports. ``signoff.csv`` holds SR6's figures (the same file as SR5's), written by ``signoff --record``
-(each recorded run replaces the last).
+reports. ``signoff.csv`` holds the figures of SR8 for ``sopot_tse`` and SR9 for
+``sopot_tse_ack``, written by ``signoff --record`` (each recorded run
+replaces its configuration's rows). Both left the committed file unchanged.
 
 RTL freeze
 ----------
@@ -151,6 +161,13 @@ in a clean clone of ``22d5776`` with an empty build folder. Every database
 from synthesis to the filled one is bit for bit T9's, so its row repeats
 T9's final row, and its sign-off run SR6 gave SIGNOFF PASS with every own
 check passing.
+
+T12 is the closing run of both releases: one ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` in a clean clone of ``568f403`` with an empty build
+folder. Its 1.0 databases are bit for bit T10's and its ECO databases bit for
+bit T11's, so its final and ack rows repeat T10's final row and T11's. SR8 and
+SR9 are its two sign-off runs, side by side, and SR9r the 1.1 release run.
+The record is ``runs/t12_closing.rst``.
 
 T11 is release 1.1, the acknowledge-interval ECO, built by ``make
 ack-finish`` in the working checkout on T10's 1.0 database before fill. Its

@@ -55,14 +55,26 @@ off with the same limits, a `[frozen]` table against that database and
 goals on the ECO's size. The interface specification in `doc/` describes
 1.1, whose code 0 is the 1.0 behaviour.
 
-Release 1.1 is not signed off yet. Its first build, run T11 (`make
-ack-finish` in the working checkout, on T10's 1.0 database), and that
-build's sign-off run SR7 (`signoff run signoff/sopot_tse_ack.toml -j 12
---record`) gave SIGNOFF PASS with 30 checks passed, the `[frozen]` table and the ECO's size goals among them (110 cells added against a bound of 145, 18 removed against 18, none moved or resized, 312 nets rerouted against 400), and every own check of the 1.1 database and the
-patched RTL passed (`make ack-own-checks`). The closing run that the release
-needs has not been made: one `make signoff` from a clean checkout with an
-empty build folder, which builds 1.0, then the ECO, and signs off both
-configurations. The record is [runs/t11_ack_eco.rst](runs/t11_ack_eco.rst).
+Release 1.1 passed its closing run at commit `568f403`. Run T12, one `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of `568f403` with an
+empty build folder, built 1.0 again (every database bit for bit T10's), then
+the ECO on it (every database bit for bit T11's, the ECO's first build in the
+working checkout), and both of its sign-off runs printed SIGNOFF PASS: SR8 on
+`signoff/sopot_tse.toml` with 28 checks passed, and SR9 on
+`signoff/sopot_tse_ack.toml` with 29, the `[frozen]` table and the
+ECO's size goals among them (110 cells added against a bound of 145, 18
+removed against 18, none moved or resized, 312 nets rerouted against 400).
+Every own check of both databases and of both RTLs passed. The run took
+5 h 33 min. The `lock` check was not applicable in SR8 and SR9, because the
+clone had no copy of the locked limits beside it; `signoff run --only lock`
+then passed on both configurations in the same clone. The release run SR9r
+(`signoff run signoff/sopot_tse_ack.toml --release -j 10` on T12's 1.1
+database in the same clone) had not ended at this commit. The
+records are [runs/t11_ack_eco.rst](runs/t11_ack_eco.rst) (the ECO) and
+[runs/t12_closing.rst](runs/t12_closing.rst) (the closing and release runs),
+and the pending list is empty. The commits after `568f403` change only
+records and documents.
+
 The 110 added cells are 103 gates and 7 registers, and the ECO swapped one
 of its own registers from LVT to RVT for hold.
 
@@ -79,6 +91,8 @@ sign-off run SR6 (12 jobs), unless the run column says otherwise. T10 is bit
 for bit T9, so the figures that earlier records quote for T9 and SR5 are the
 same. The last column gives release 1.1 from T11 and its sign-off run SR7
 (12 jobs), with the own checks of `make ack-own-checks` on T11's database.
+T12's 1.1 database is T11's bit for bit, and its sign-off run SR9 and own
+checks gave the same figures.
 
 | Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) |
 |---|---|---|---|---|
@@ -120,7 +134,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for release 1.1 on the patched tree, and beside them the flow through global placement, the floorplan check and `signoff --early`. 25 minutes in a clean clone of `11ba00c` with an empty HOME and nothing else running (24 before the 1.1 checks joined it), against an aim of 20; the flow through global placement (about 23 minutes) is the longest part |
-| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; over four hours |
+| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
 | `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table |
