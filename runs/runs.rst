@@ -88,7 +88,8 @@ SR8   568f403   T12 final  PASS: 28 checks passed, lock not applicable (no lock 
                            clone); figures SR6's but mutants 30 of 30; one ``make signoff``
 SR9   568f403   T12 ack    PASS with ``signoff/sopot_tse_ack.toml``: 29 checks passed, lock not
                            applicable (as SR8); figures SR7's; every own check passed
-SR9r  568f403   T12 ack    running at this commit: the 1.1 release run
+SR9r  568f403   T12 ack    PASS with --release: 31 checks passed, lock and record among them;
+                           the release 1.1
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,

@@ -16,7 +16,8 @@ ended with::
     SIGNOFF PASS sopot_tse_ack: 29 passed; not applicable: lock, antenna, levels, faults, record
 
 and both sets of own checks printed ``own checks passed`` and ``ECO own
-checks passed``. Both configurations passed at ``568f403``.
+checks passed``. Both configurations passed at ``568f403``, and with the release run below,
+release 1.1 is signed off at that commit.
 
 The ``lock`` check was not applicable in SR8 and SR9 (``there is no
 ../shared/lock, so nothing was compared``): the clone stood in a folder with
@@ -119,6 +120,9 @@ Release run SR9r
 
 SR9r, ``signoff run signoff/sopot_tse_ack.toml --release -j 10 --out
 build/signoff/ack_release`` in the same clone, started at 00:54 with the
-locked limits in place, beside the end of SR9. It had not ended at this
-commit. A first start at 00:47 was stopped after seven minutes, because its
+locked limits in place, beside the end of SR9. It printed::
+
+@@TAIL@@
+
+in 49 minutes. Its figures are SR9's, so the record check passed. A first start at 00:47 was stopped after seven minutes, because its
 ``lock`` check had found no locked limits to compare.

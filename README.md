@@ -55,7 +55,7 @@ off with the same limits, a `[frozen]` table against that database and
 goals on the ECO's size. The interface specification in `doc/` describes
 1.1, whose code 0 is the 1.0 behaviour.
 
-Release 1.1 passed its closing run at commit `568f403`. Run T12, one `make signoff
+Release 1.1 is signed off at commit `568f403`. Run T12, one `make signoff
 THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of `568f403` with an
 empty build folder, built 1.0 again (every database bit for bit T10's), then
 the ECO on it (every database bit for bit T11's, the ECO's first build in the
@@ -67,9 +67,11 @@ removed against 18, none moved or resized, 312 nets rerouted against 400).
 Every own check of both databases and of both RTLs passed. The run took
 5 h 33 min. The `lock` check was not applicable in SR8 and SR9, because the
 clone had no copy of the locked limits beside it; `signoff run --only lock`
-then passed on both configurations in the same clone. The release run SR9r
-(`signoff run signoff/sopot_tse_ack.toml --release -j 10` on T12's 1.1
-database in the same clone) had not ended at this commit. The
+then passed on both configurations in the same clone. The release run SR9r,
+`signoff run signoff/sopot_tse_ack.toml --release -j 10` on T12's 1.1
+database in the same clone with the locked limits in place, printed SIGNOFF
+PASS with 31 checks passed, the lock and record checks among them, in 49
+minutes. The
 records are [runs/t11_ack_eco.rst](runs/t11_ack_eco.rst) (the ECO) and
 [runs/t12_closing.rst](runs/t12_closing.rst) (the closing and release runs),
 and the pending list is empty. The commits after `568f403` change only
