@@ -382,7 +382,8 @@ written by ``make ack-views`` into ``build/sopot_tse_ack/views``.
 The 1.1 figures below come from run T11 and its sign-off run SR7. The
 closing run T12 at ``568f403`` rebuilt the 1.0 database and then the ECO from
 an empty build folder, and its 1.1 database and views are T11's bit for bit,
-so T12's sign-off run SR9 stands behind these figures too.
+so T12's sign-off run SR9 and the release run SR9r stand behind these
+figures too.
 
 =============================== ===============================================================
 Item                            Change from 1.0

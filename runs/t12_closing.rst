@@ -122,7 +122,12 @@ SR9r, ``signoff run signoff/sopot_tse_ack.toml --release -j 10 --out
 build/signoff/ack_release`` in the same clone, started at 00:54 with the
 locked limits in place, beside the end of SR9. It printed::
 
-@@TAIL@@
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 495 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sopot_tse_ack: 31 passed; not applicable: antenna, levels, faults
 
-in 49 minutes. Its figures are SR9's, so the record check passed. A first start at 00:47 was stopped after seven minutes, because its
-``lock`` check had found no locked limits to compare.
+in 49 minutes. Its figures are SR9's, so the record check passed. A first
+start at 00:47 was stopped after seven minutes, because its ``lock`` check
+had found no locked limits to compare.
