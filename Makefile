@@ -369,9 +369,12 @@ $(VIEWS_DIR)/sopot_tse.gds: $(BUILD)/9_finish.gds
 check-views: $(VIEWS_DIR)/sopot_tse.lef $(VIEWS_DIR)/sopot_tse.gds
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(FINAL).def \
 		--lef tests/cases/views/pin_on_wrong_edge.lef --expect-fail "pin pay_tvalid is on the east edge"
+	$(PYTHON) scripts/check_views.py --def $(FINAL).def \
+		--corners $(VIEWS_DIR)/sopot_tse_ss.lib $(VIEWS_DIR)/sopot_tse_ss.lib --expect-fail "clock-to-output is not faster"
 	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(FINAL).def \
 		--lef $(VIEWS_DIR)/sopot_tse.lef --gds $(VIEWS_DIR)/sopot_tse.gds \
-		--lib $(VIEWS_DIR)/sopot_tse_ss.lib $(VIEWS_DIR)/sopot_tse_ff.lib
+		--lib $(VIEWS_DIR)/sopot_tse_ss.lib $(VIEWS_DIR)/sopot_tse_ff.lib \
+		--corners $(VIEWS_DIR)/sopot_tse_ss.lib $(VIEWS_DIR)/sopot_tse_ff.lib
 
 $(VIEWS_ESTIMATE_DIR)/sopot_tse_%.lib: $(VIEWS_INPUTS) $(BUILD)/func_model.sdc
 	$(call views_session,$*,$(VIEWS_ESTIMATE_DIR),estimate,views_estimate_$*)
@@ -538,9 +541,12 @@ ack-own-checks: $(ACK_BUILD)/9_finish.gds ack-views $(ACK_BUILD)/design.json
 		--floorplan $(BUILD)/2_floorplan.def --placed $(ACK_BUILD)/9_finish.def || status=1; \
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(ACK_BUILD)/9_finish.def \
 		--lef tests/cases/views/pin_on_wrong_edge.lef --expect-fail "pin pay_tvalid is on the east edge" || status=1; \
+	$(PYTHON) scripts/check_views.py --def $(ACK_BUILD)/9_finish.def \
+		--corners $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ss.lib --expect-fail "clock-to-output is not faster" || status=1; \
 	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(ACK_BUILD)/9_finish.def \
 		--config $(ACK_CONFIG) --lef $(ACK_VIEWS)/sopot_tse.lef --gds $(ACK_VIEWS)/sopot_tse.gds \
-		--lib $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib || status=1; \
+		--lib $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib \
+		--corners $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib || status=1; \
 	[ $$status = 0 ] && echo "ECO own checks passed" || { echo "ECO own checks failed, see above"; exit 1; }
 
 # The ECO configuration's function checks, from the patched tree alone

@@ -44,7 +44,11 @@ Each timing model is written in a session of its own with only that
 corner's libraries, and without the port drivers of the block's constraints,
 so the chip's own drivers are not counted twice. There is no TT model. The
 extraction rules of the kit hold one process corner, so both SPEF files carry
-the same RC. The models list ``VDD`` and ``VSS`` as inputs with no arcs and
+the same RC. A session with both corners loaded would give the FF model the
+SS clock latency and hide hold misses in the chip, so the view check holds
+every FF clock-to-output value to at most 0.75 of the SS value at the same
+load. In the committed views of 1.0 and of 1.1 they are 0.50 to 0.64. The
+models list ``VDD`` and ``VSS`` as inputs with no arcs and
 no capacitance. Every LEF and Liberty file begins with a comment that names
 the make target that wrote it, and two builds from one database give equal
 files. The LEF and both Liberty files are also kept in the repository, in

@@ -131,3 +131,27 @@ locked limits in place, beside the end of SR9. It printed::
 in 49 minutes. Its figures are SR9's, so the record check passed. A first
 start at 00:47 was stopped after seven minutes, because its ``lock`` check
 had found no locked limits to compare.
+
+View check added after T12
+--------------------------
+
+After T12 the view check gained one part: every clock-to-output value of the
+FF timing model must be at most 0.75 of the SS model's value at the same
+load. A model written in a session with both corners loaded would carry the
+SS clock latency and hide hold misses in the chip. The views are written one
+corner a session, so the part guards the flow rather than changing it. T12
+did not run it. It was run afterwards on T12's views of both releases in
+the same clone, with the script of the commit that adds it and the commands
+that ``make check-views`` and ``make ack-own-checks`` now give (T12's views
+equal the committed ones):
+
+=========== ================================= ===================================
+Release     SS model given as the FF model    SS and FF models
+=========== ================================= ===================================
+1.0         bad case caught                   PASS, 0.50 to 0.64 over 380 arcs
+1.1         bad case caught                   PASS, 0.50 to 0.64 over 380 arcs
+=========== ================================= ===================================
+
+The rest of the view check (LEF, GDS and both Liberty files against the
+final DEF and the ports table) passed again in the same runs. A Liberty file
+cut short fails the part with "unbalanced braces".

@@ -355,23 +355,143 @@ def check_lib(path, records, ports, unread, failures):
             label, interface, counts["setup"], counts["hold"], counts["Reg Clk to Q"]))
 
 
+# Clock-to-output of the fast model against the slow one
+# Each model is written in a session with only its own corner's libraries.
+# A session with both corners loaded gives the fast model the slow corner's
+# clock latency, which hides hold misses in the integrating design. In the
+# views of runs T10 and T11 every FF clock-to-output value is 0.50 to 0.64 of
+# the SS value at the same load. The clk tree's mean insertion delay is 268 ps
+# at SS and 174 ps at FF (integration notes, clock tree section): a fast
+# model that kept the SS latency, with the rest of each arc at FF speed,
+# would read about 0.79 on egr_tvalid at the smallest load, and one with
+# every arc at SS would read 1.0. Those two figures are arithmetic from the
+# committed views, not from a model written that way.
+FAST_TO_SLOW_LIMIT = 0.75
+
+LIBERTY_TOKEN = re.compile(r'\s*(?:(?P<close>\})|(?P<name>\w+)\s*\((?P<args>[^)]*)\)\s*(?P<end>[{;])'
+                           r'|(?P<key>\w+)\s*:\s*(?P<value>[^;]*);)')
+
+
+def read_liberty_groups(path, failures):
+    """The Liberty file as nested groups: [kind, args, attributes, children]."""
+    text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S).replace("\\\n", " ")
+    root = ["file", "", {}, []]
+    stack = [root]
+    position = 0
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            rest = text[position:].strip()
+            if rest:
+                failures.append("%s: Liberty text not understood near: %s" % (os.path.basename(path), rest[:60]))
+                return None
+            break
+        position = match.end()
+        if match.group("close"):
+            if len(stack) == 1:
+                failures.append("%s: unbalanced braces" % os.path.basename(path))
+                return None
+            stack.pop()
+        elif match.group("name") and match.group("end") == "{":
+            group = [match.group("name"), match.group("args").strip().strip('"'), {}, []]
+            stack[-1][3].append(group)
+            stack.append(group)
+        elif match.group("name"):
+            stack[-1][2].setdefault(match.group("name"), []).append(match.group("args"))
+        else:
+            stack[-1][2][match.group("key")] = match.group("value").strip().strip('"')
+    if len(stack) != 1:
+        failures.append("%s: unbalanced braces" % os.path.basename(path))
+        return None
+    return root
+
+
+def clock_to_output(path, failures):
+    """(pin, clock, table) -> (load index, values) of every clock-to-output arc of the block."""
+    label = os.path.basename(path)
+    root = read_liberty_groups(path, failures)
+    if root is None:
+        return None
+    cells = [cell for library in root[3] if library[0] == "library"
+             for cell in library[3] if cell[0] == "cell" and cell[1] == TOP]
+    if len(cells) != 1:
+        failures.append("%s: %d cells %s" % (label, len(cells), TOP))
+        return None
+    # A bus holds its bits as pins
+    pins = [group for group in cells[0][3] if group[0] == "pin"]
+    pins += [pin for bus in cells[0][3] if bus[0] == "bus" for pin in bus[3] if pin[0] == "pin"]
+    arcs = {}
+    for pin in pins:
+        for timing in pin[3]:
+            if timing[0] != "timing" or timing[2].get("timing_type") != "rising_edge":
+                continue
+            clock = timing[2].get("related_pin", "-")
+            for table in ("cell_rise", "cell_fall"):
+                found = [group for group in timing[3] if group[0] == table]
+                try:
+                    index = found[0][2]["index_1"][0].strip().strip('"')
+                    values = [float(value) for value in found[0][2]["values"][0].strip().strip('"').split(",")]
+                except (IndexError, KeyError, ValueError):
+                    failures.append("%s: %s from %s has no readable %s table" % (label, pin[1], clock, table))
+                    continue
+                arcs[(pin[1], clock, table)] = (index, values)
+    if not arcs:
+        failures.append("%s: no clock-to-output arcs" % label)
+    return arcs
+
+
+def check_corners(slow_path, fast_path, failures):
+    slow = clock_to_output(slow_path, failures)
+    fast = clock_to_output(fast_path, failures)
+    if not slow or not fast:
+        return
+    labels = (os.path.basename(slow_path), os.path.basename(fast_path))
+    failures.check(set(slow) == set(fast), "%s and %s: the clock-to-output arcs differ (%d and %d)" % (
+        *labels, len(slow), len(fast)))
+    ratios = []
+    for key in sorted(set(slow) & set(fast)):
+        (slow_index, slow_values), (fast_index, fast_values) = slow[key], fast[key]
+        if slow_index != fast_index or len(slow_values) != len(fast_values):
+            failures.append("%s and %s: %s from %s has different %s load points" % (*labels, key[0], key[1], key[2]))
+            continue
+        for slow_value, fast_value in zip(slow_values, fast_values):
+            if slow_value <= 0:
+                failures.append("%s: %s from %s has a %s value of %g" % (labels[0], key[0], key[1], key[2], slow_value))
+                continue
+            ratios.append((fast_value / slow_value, key))
+    if not ratios:
+        return
+    over = [(ratio, key) for ratio, key in ratios if ratio > FAST_TO_SLOW_LIMIT]
+    worst = max(ratios)
+    if over:
+        names = {"%s from %s" % (key[0], key[1]) for _, key in over}
+        failures.append("%s clock-to-output is not faster than %s: %d values above %.2f of the slow ones, worst %.2f "
+                        "(%s %s from %s), on %s" % (labels[1], labels[0], len(over), FAST_TO_SLOW_LIMIT, worst[0],
+                                                    worst[1][0], worst[1][2], worst[1][1], some(names)))
+    print("%s against %s: clock-to-output %.2f to %.2f of the slow values over %d arcs (limit %.2f)" % (
+        labels[1], labels[0], min(ratios)[0], worst[0], len(slow), FAST_TO_SLOW_LIMIT))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, the floorplan the views must match")
     parser.add_argument("--lef")
     parser.add_argument("--gds")
     parser.add_argument("--lib", nargs="*", default=[])
+    parser.add_argument("--corners", nargs=2, metavar=("SLOW", "FAST"),
+                        help="SS and FF timing models: the FF clock-to-output must be well below the SS one")
     parser.add_argument("--ports", default=os.path.join(ROOT, "doc/interface.rst"))
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff/sopot_tse.toml"))
     parser.add_argument("--expect-fail", metavar="TEXT", help="a bad case: pass only if a failure names TEXT")
     args = parser.parse_args()
 
     failures = Failures()
-    paths = [path for path in [args.ports, args.config, args.def_path, args.lef, args.gds, *args.lib] if path]
+    paths = [path for path in [args.ports, args.config, args.def_path, args.lef, args.gds, *args.lib,
+                               *(args.corners or [])] if path]
     for path in paths:
         failures.check(os.path.isfile(path), "%s: no such file" % path)
-    if not (args.lef or args.gds or args.lib):
-        failures.append("nothing to check: give --lef, --gds or --lib")
+    if not (args.lef or args.gds or args.lib or args.corners):
+        failures.append("nothing to check: give --lef, --gds, --lib or --corners")
 
     if not failures:
         ports = read_ports(args.ports, failures)
@@ -397,6 +517,8 @@ def main():
                 check_lib(os.path.abspath(path), read, ports, unread, failures)
         if design and drawn is not None:
             check_gds(drawn, design, failures)
+        if args.corners:
+            check_corners(*args.corners, failures)
 
     for failure in failures:
         print("FAIL " + failure)

@@ -82,3 +82,52 @@ def test_scan_shift_fails_on_crossed_outputs(tmp_path):
 def test_scan_shift_fails_with_scan_enable_low(tmp_path):
     code, output = scan_shift("scan_enable_low.v", tmp_path)
     assert code == 1
+
+
+# Fast timing model against the slow one (the clock-to-output part of check_views)
+def corner_failures(slow, fast):
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_views
+    failures = check_views.Failures()
+    check_views.check_corners(slow, fast, failures)
+    return failures
+
+
+def egr_tvalid_rise(text):
+    """The values line of egr_tvalid's cell_rise table."""
+    start = text.index('pin("egr_tvalid")')
+    start = text.index("cell_rise(", start)
+    start = text.index("values(", start)
+    return start, text.index("\n", start)
+
+
+def test_corners_pass_on_committed_views():
+    for folder in ["views", "views/sopot_tse_ack"]:
+        slow = os.path.join(ROOT, folder, "sopot_tse_ss.lib")
+        fast = os.path.join(ROOT, folder, "sopot_tse_ff.lib")
+        assert corner_failures(slow, fast) == []
+
+
+def test_corners_fail_with_slow_model_as_fast():
+    slow = os.path.join(ROOT, "views", "sopot_tse_ss.lib")
+    failures = corner_failures(slow, slow)
+    assert len(failures) == 1 and "clock-to-output is not faster" in failures[0]
+
+
+def test_corners_fail_on_one_slow_arc(tmp_path):
+    slow = os.path.join(ROOT, "views", "sopot_tse_ss.lib")
+    slow_text = open(slow).read()
+    fast_text = open(os.path.join(ROOT, "views", "sopot_tse_ff.lib")).read()
+    begin, end = egr_tvalid_rise(slow_text)
+    fast_begin, fast_end = egr_tvalid_rise(fast_text)
+    fast = tmp_path / "sopot_tse_ff.lib"
+    fast.write_text(fast_text[:fast_begin] + slow_text[begin:end] + fast_text[fast_end:])
+    failures = corner_failures(slow, str(fast))
+    assert len(failures) == 1 and "7 values above 0.75" in failures[0] and "egr_tvalid from clk" in failures[0]
+
+
+def test_corners_fail_on_cut_model(tmp_path):
+    fast = tmp_path / "sopot_tse_ff.lib"
+    fast.write_text(open(os.path.join(ROOT, "views", "sopot_tse_ff.lib")).read()[:300000])
+    failures = corner_failures(os.path.join(ROOT, "views", "sopot_tse_ss.lib"), str(fast))
+    assert failures == ["sopot_tse_ff.lib: unbalanced braces"]

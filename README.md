@@ -139,7 +139,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
-| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table |
+| `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table, and the FF timing model's clock-to-output against the SS model's |
 | `make abort-while-busy` | the bench's core-reset run under the reading that the specification did not take (a commit in flight for as long as `STATUS.BUSY` is set); fails on the RTL as expected and is not an own check (design review S5) |
 | `make picture` | the picture above, from the final database |
 | `make ack-finish` | release 1.1: the patched tree, its synthesis, the graft into the 1.0 database, route, hold swaps, fill and GDS, in `build/sopot_tse_ack` |
