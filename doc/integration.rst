@@ -130,8 +130,8 @@ driving every other input and 5 fF on every output.
 
 The core clock tree must reach every flop and SRAM within 350 ps of
 insertion delay, the same cap as the DMA and port-scheduler blocks, so the
-budgets hold across the boundary without extra skew margin. Our own check
-measures the tree from the ``clk`` pin to every flop and SRAM clock pin,
+budgets hold across the boundary without extra skew margin. The own check
+of insertion delay measures the tree from the ``clk`` pin to every flop and SRAM clock pin,
 without the OCV derate, on the extracted wires of the last routing stage.
 That is normally the ECO, and T9's ECO changed no wire, so the check read
 the detailed route's wires. On T9's final database it reads (ps):

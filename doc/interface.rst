@@ -314,8 +314,8 @@ core reset after that point only ends the handshake: ``BUSY`` falls and
 sets ``ERROR.ABORTED``. After a core reset, ``BUSY`` clear with
 ``ABORTED`` clear therefore means that the row was written. With ``ABORTED``
 set, the row was either wholly written or not at all, and software writes
-it again before traffic on that queue pair resumes. We do not report a
-written row as aborted, because a second commit of it after traffic has
+it again before traffic on that queue pair resumes. A written row is not
+reported as aborted, because a second commit of it after traffic has
 resumed would rewind the ESN and repeat nonces.
 
 Where requests meet

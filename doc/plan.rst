@@ -123,7 +123,7 @@ cycle, which an assertion in the context file checks.
 
 The GHASH step is the loop that sets the clock: the entry's GHASH register,
 the R2 read gate, the 32-by-128 digit product with its reduction, and the W2
-write mux, every cycle. We use Horner's rule from the highest-degree digit.
+write mux, every cycle. The product uses Horner's rule from the highest-degree digit.
 The partial product stays in the entry's GHASH field, the operand
 ``A = Y xor X`` is held in a local register after its first digit, and the
 first digit is taken straight from the read.
@@ -250,10 +250,10 @@ net ahead of its nearest leaf buffer, so an SRAM is clocked at the flops'
 latency instead of on a macro tree of its own, which arrived 100 ps early
 and cost 10,000 hold buffers on the SRAM pins in the first trial.
 
-Insertion delay is read by our own script at SS, TT and FF, to every flop
+Insertion delay is read by an own check at SS, TT and FF, to every flop
 and SRAM clock pin, and must stay under 350 ps. With estimated wires the
 tree reads 259 to 335 ps at SS, which leaves 15 ps for routing instead of
-the 50 ps we aimed at.
+the 50 ps aimed at.
 
 Power grid
 ----------
@@ -279,7 +279,7 @@ limit, and their width must be an odd multiple of 32 nm. The vias above M5
 are spread to 80 nm (114 nm between M8 and M9) to meet the kit's via
 spacing.
 
-For the IR-drop analysis we assume that the chip feeds the block from a grid
+The IR-drop analysis assumes that the chip feeds the block from a grid
 above it whose straps run 43.2 um apart in both directions, with a via stack
 down to the block's M9 strap of the same rail wherever two of them cross.
 That gives 20 feed points per rail, where every fourth M8 strap of that
@@ -304,7 +304,7 @@ no M5 strap of their own at that pitch, so their cells, among them the SRAM
 clock buffers, were fed along about 10 um of M1 and M2 rail (about 46 ohm/um
 for the M2 rail alone).
 
-We judged the changes one at a time with OpenROAD's grid analysis on T7's
+The changes were judged one at a time with OpenROAD's grid analysis on T7's
 final placement, with T7's instance powers (SR3) and one feed point every
 43 um per rail. This setup read 19.3 mV for the old grid where sign-off
 read 25.5 mV, so the figures below compare grids and are not sign-off

@@ -39,7 +39,7 @@ the ``aba`` run. Each of these messages takes about 30,000 cycles at the rate
 of the round units, and all five in one run would bring it close to its limit
 of three seconds.
 
-We applied the mutant by hand to a copy of the RTL of ``fc9290a``, with
+The mutant was applied by hand to a copy of the RTL of ``fc9290a``, with
 ``length_q[16]`` held at 0 in the zero test of one copy at a time, and ran
 ``lengths`` and ``aba`` on it. The run that holds the copy's 65,536-byte
 message fails in every case. Its last packet comes without AckReq and is
@@ -121,11 +121,21 @@ This rests on a reading of ``tse_segmenter``, ``tse_cipher``,
 ``tse_keystream`` and ``tse_ghash``, not on a proof (the check's own proof
 did not decide within its time), and the design is not changed for it.
 
+A probe on the RTL of ``16e613f`` backs the reading by simulation, not by
+proof. The design's bench was built twice with Verilator, the way the
+``bench`` check builds it, once on the RTL and once on a copy with line 220
+of ``tse_segmenter`` made ``if (1'b1)``, each with a module bound into
+``sopot_tse`` that writes every output port at each falling edge of ``clk``
+and of ``pclk``. All twelve bench runs passed on both, and the two traces of
+each run were equal byte for byte (2,414 to 118,437 lines a run). The probe
+reads only what the bench drives, from registers that start at zero, and it
+is not in the tree.
+
 Idle checks in a second bench
 -----------------------------
 
 Both survivors change only whether a register loads or a gate passes an edge
-while its unit is idle, so we answer them with checks on exactly that. The
+while its unit is idle, so they are answered with checks on exactly that. The
 checks reach inside the design, which the ``design`` check of ``signoff``
 refuses in the design's bench (``bench/inside`` for a ``bind`` into a kit
 cell, a ``bind`` into a module and a hierarchical reference alike). They
@@ -166,7 +176,7 @@ then it survives: the second bench, rebuilt against SR6's mutated netlist,
 passed with that mutant on and failed with survivor 6 on. The CI run of
 ``11ba00c`` passed with 30 of 30 over all modules and 19 of 20 in control
 logic, survivor 103 the only one. Only an RTL change or leaving the segmenter out of
-the draw would show it, and we take neither, so it stays a known weakness of
+the draw would show it, and neither is taken, so it stays a known weakness of
 the check's reach, not of the bench.
 
 At a release run the second bench does not count, and the design's bench

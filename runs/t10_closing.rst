@@ -96,7 +96,7 @@ acknowledge has crossed back, and the APB side is closing the handshake.
 A core reset there clears ``BUSY`` without ``ABORTED``. The specification
 did not say whether the command is still in flight at that point.
 
-We settled it in the specification (*Sopot-TSE interface*, Command
+It is settled in the specification (*Sopot-TSE interface*, Command
 handshake): a command is in flight until the core's acknowledge reaches the
 APB side. After a core reset, ``BUSY`` and ``ABORTED`` both clear then
 always mean that the row was written, and ``ABORTED`` set means that it

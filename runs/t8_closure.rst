@@ -125,8 +125,8 @@ added the cell's four data nets and routed again:
 
 The router's first pass then reported 28,605 violations, as many as the
 full route of T8 (28,406), so the second attempt came to a full detailed
-route in practice, about an hour at 12 threads. We did not find out why a
-route after an aborted one starts from so many violations. The sign-off
+route in practice, about an hour at 12 threads. Why a route after an
+aborted one starts from so many violations was not found out. The sign-off
 command's notes on closing (``signoff help closing``, asap7) report that
 destroying the named nets was enough for a 40-buffer patch, but here it
 cost as much as the full reroute that it was meant to avoid.
