@@ -135,7 +135,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for release 1.1 on the patched tree, and beside them the flow through global placement, the floorplan check and `signoff --early`. 25 minutes in a clean clone of `11ba00c` with an empty HOME and nothing else running (24 before the 1.1 checks joined it), against an aim of 20; the flow through global placement (about 23 minutes) is the longest part |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for release 1.1 on the patched tree, and beside them the flow through global placement, the floorplan check and `signoff --early`. 25 minutes in a clean clone of `11ba00c` with an empty HOME and nothing else running (24 before the 1.1 checks joined it), and 25 min 54 s in one of `16e613f` beside two short bench simulations, against an aim of 20; the flow through global placement (about 23 minutes) is the longest part |
 | `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
