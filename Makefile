@@ -406,7 +406,10 @@ ACK_STAMPS := $(ACK_BUILD)/stamps
 ACK_LOGS := $(ACK_BUILD)/logs
 ACK_CONFIG := signoff/sopot_tse_ack.toml
 ACK_RTL := $(addprefix $(ACK_TREE)/,$(RTL_FILES))
-ACK_COPIED := rtl tb model tests flow design.json
+# The tree holds a fixed list of files, those of 1.1's closing run, so files
+# that later releases add to these folders leave 1.1's inputs unchanged.
+ACK_FILES := eco/ack_tree.files
+ACK_COPIED := $(shell grep -v '^\#' $(ACK_FILES))
 
 .PHONY: ack-tree ack-synth ack-graft ack-route ack-finish ack-views ack-picture ack-own-checks ack-signoff-function
 
@@ -421,7 +424,7 @@ ack-finish: $(ACK_BUILD)/9_finish.gds
 # are left out of that run.
 ifneq ($(abspath $(BUILD)),$(abspath $(ACK_BUILD)))
 
-$(ACK_STAMPS)/tree.inputs: $(ACK_PATCH) $(shell find $(ACK_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+$(ACK_STAMPS)/tree.inputs: $(ACK_PATCH) $(ACK_COPIED)
 $(ACK_STAMPS)/synth.inputs: $(ACK_RTL) flow/synth.tcl flow/setup.tcl
 $(ACK_STAMPS)/cone.inputs: flow/ack_json.tcl flow/ack_cone.py eco/ack_interval.registers
 $(ACK_STAMPS)/graft.inputs: flow/ack_graft.tcl $(FLOW_COMMON) constraints/func.sdc
@@ -436,11 +439,20 @@ $(ACK_STAMPS)/%.inputs: FORCE
 $(ACK_TREE)/.patched: $(ACK_STAMPS)/tree.inputs
 	@rm -rf $(ACK_TREE)
 	@mkdir -p $(ACK_TREE)
-	cp -r $(ACK_COPIED) $(ACK_TREE)/
+	@echo "cp --parents <files of $(ACK_FILES)> $(ACK_TREE)/"
+	@cp --parents $(ACK_COPIED) $(ACK_TREE)/
 	patch -p1 -s -d $(ACK_TREE) < $(ACK_PATCH)
 	@touch $@
 
 $(ACK_RTL): $(ACK_TREE)/.patched ;
+
+# The list itself, written from the closing commit of 1.1
+.PHONY: ack-tree-files
+ack-tree-files:
+	{ echo "# Files copied into release 1.1's patched tree, as they stood at 568f403"; \
+		echo "# Written by: make ack-tree-files (git ls-tree at that commit)"; \
+		git ls-tree -r --name-only 568f403 -- rtl tb model tests/cases/bench tests/test_model.py \
+			flow/synth.tcl flow/setup.tcl design.json; } > $(ACK_FILES)
 
 $(ACK_BUILD)/design.json: $(ACK_TREE)/.patched scripts/ack_design.py
 	$(PYTHON) scripts/ack_design.py $(ACK_TREE) $@
@@ -552,3 +564,110 @@ ack-own-checks: $(ACK_BUILD)/9_finish.gds ack-views $(ACK_BUILD)/design.json
 # The ECO configuration's function checks, from the patched tree alone
 ack-signoff-function: $(ACK_BUILD)/design.json
 	signoff run $(ACK_CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ack_function
+
+# Release 1.2: power recovery
+# A new implementation of 1.1's patched tree, from synthesis on, in a build
+# folder of its own. Synthesis adds clock gates, global placement takes 1.1's
+# pins, and the other stages run 1.0's scripts. lp_setup.tcl holds the
+# release's settings, and no file that the 1.0 and 1.1 builds read changes.
+LP_BUILD ?= build/sopot_tse_lp
+LP_STAMPS := $(LP_BUILD)/stamps
+LP_LOGS := $(LP_BUILD)/logs
+LP_CONFIG := signoff/sopot_tse_lp.toml
+LP_COMMON := $(FLOW_COMMON) flow/lp_setup.tcl
+
+.PHONY: lp-synth lp-floorplan lp-scan lp-gpl lp-place lp-cts lp-grt lp-route lp-pin-def
+
+lp-synth: $(LP_BUILD)/1_synth.v
+lp-floorplan: $(LP_BUILD)/2_floorplan.odb
+lp-scan: $(LP_BUILD)/3_scan.odb
+lp-gpl: $(LP_BUILD)/4_gpl.odb
+lp-place: $(LP_BUILD)/5_place.odb
+lp-cts: $(LP_BUILD)/6_cts.odb
+lp-grt: $(LP_BUILD)/7_grt.odb
+lp-route: $(LP_BUILD)/7_route.odb
+
+ifneq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
+
+$(LP_STAMPS)/synth.inputs: flow/lp_synth.tcl flow/lp_setup.tcl flow/setup.tcl $(ACK_RTL)
+$(LP_STAMPS)/floorplan.inputs: flow/floorplan.tcl flow/power_grid.tcl $(LP_COMMON)
+$(LP_STAMPS)/scan.inputs: flow/scan.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/gpl.inputs: flow/lp_gpl.tcl flow/stitch.tcl flow/bank_arrays.tcl views/sopot_tse_ack/sopot_tse_pins.def \
+	$(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/place.inputs: flow/place.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/cts.inputs: flow/cts.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/grt.inputs: flow/grt.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/route.inputs: flow/route.tcl $(LP_COMMON) constraints/func.sdc
+
+$(LP_STAMPS)/%.inputs: FORCE
+	+$(shell $(PYTHON) scripts/stage_inputs.py $@ $(filter-out FORCE,$^) || echo exit 1)
+
+# Runs one openroad stage of 1.2 into its log
+define lp_stage
+	@mkdir -p $(LP_LOGS)
+	@echo "openroad $(1) (1.2) -> $(LP_LOGS)/$(2).log"
+	@BUILD_DIR=$(abspath $(LP_BUILD)) $(OPENROAD) -no_init -exit $(1) > $(LP_LOGS)/$(2).log 2>&1 \
+		|| { tail -25 $(LP_LOGS)/$(2).log; exit 1; }
+endef
+
+$(LP_BUILD)/1_synth.v: $(LP_STAMPS)/synth.inputs $(ACK_BUILD)/design.json
+	@mkdir -p $(LP_LOGS)
+	@echo "yosys flow/lp_synth.tcl (patched tree) -> $(LP_LOGS)/1_synth.log"
+	@BUILD_DIR=$(abspath $(LP_BUILD)) DESIGN_JSON=$(abspath $(ACK_BUILD))/design.json \
+		$(YOSYS) -c flow/lp_synth.tcl > $(LP_LOGS)/1_synth.log 2>&1 || { tail -25 $(LP_LOGS)/1_synth.log; exit 1; }
+
+$(LP_BUILD)/2_floorplan.odb: $(LP_STAMPS)/floorplan.inputs $(LP_BUILD)/1_synth.v
+	$(call lp_stage,flow/floorplan.tcl,2_floorplan)
+
+$(LP_BUILD)/3_scan.odb: $(LP_STAMPS)/scan.inputs $(LP_BUILD)/2_floorplan.odb
+	$(call lp_stage,flow/scan.tcl,3_scan)
+
+$(LP_BUILD)/4_gpl.odb: $(LP_STAMPS)/gpl.inputs $(LP_BUILD)/3_scan.odb
+	$(call lp_stage,flow/lp_gpl.tcl,4_gpl)
+
+$(LP_BUILD)/5_place.odb: $(LP_STAMPS)/place.inputs $(LP_BUILD)/4_gpl.odb
+	$(call lp_stage,flow/place.tcl,5_place)
+
+$(LP_BUILD)/6_cts.odb: $(LP_STAMPS)/cts.inputs $(LP_BUILD)/5_place.odb
+	$(call lp_stage,flow/cts.tcl,6_cts)
+
+$(LP_BUILD)/7_grt.odb: $(LP_STAMPS)/grt.inputs $(LP_BUILD)/6_cts.odb
+	$(call lp_stage,flow/grt.tcl,7_grt)
+
+$(LP_BUILD)/7_route.odb: $(LP_STAMPS)/route.inputs $(LP_BUILD)/7_grt.odb
+	$(call lp_stage,flow/route.tcl,7_route)
+
+endif
+
+# Outline and pins of 1.1's final database, which 1.2 keeps
+lp-pin-def: $(ACK_BUILD)/9_finish.gds
+	$(PYTHON) scripts/pin_def.py $(ACK_BUILD)/9_finish.def views/sopot_tse_ack/sopot_tse_pins.def \
+		--source "release 1.1's final database (9_finish.def)"
+
+# Power breakdown of 1.1, read before 1.2's first placement
+# It reads T12's 1.1 database and the 1.1 sign-off run in $(SIGNOFF_OUT)/ack,
+# and runs a trial synthesis that gates every candidate group.
+LP_BREAKDOWN := $(LP_BUILD)/breakdown
+ACK_RUN := $(SIGNOFF_OUT)/ack
+
+.PHONY: lp-breakdown
+
+lp-breakdown:
+	@mkdir -p $(LP_BREAKDOWN)
+	$(PYTHON) scripts/power_breakdown.py $(ACK_RUN) > $(LP_BREAKDOWN)/power.txt
+	LEAK_DB=$(abspath $(ACK_BUILD))/9_finish.odb LEAK_CORNER=ss BUILD_DIR=$(abspath $(LP_BREAKDOWN)) \
+		$(OPENROAD) -no_init -exit scripts/leakage_ss.tcl > $(LP_BREAKDOWN)/leakage_ss.txt
+	HOLD_DB=$(abspath $(ACK_BUILD))/9_finish.odb BUILD_DIR=$(abspath $(LP_BREAKDOWN)) \
+		$(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(LP_BREAKDOWN)/hold_buffers.txt
+	SLACK_DB=$(abspath $(ACK_BUILD))/9_finish.odb SLACK_SPEF=$(abspath $(ACK_RUN))/parasitics/SS.spef \
+		SLACK_OUT=$(abspath $(LP_BREAKDOWN))/register_slack.tsv BUILD_DIR=$(abspath $(LP_BREAKDOWN)) \
+		$(OPENROAD) -no_init -exit scripts/register_slack.tcl > $(LP_BREAKDOWN)/register_slack.log
+	CLOCK_GATE_CANDIDATES=1 BUILD_DIR=$(abspath $(LP_BREAKDOWN))/synth DESIGN_JSON=$(abspath $(ACK_BUILD))/design.json \
+		$(YOSYS) -c flow/lp_synth.tcl > $(LP_BREAKDOWN)/synth.log 2>&1
+	$(PYTHON) scripts/gate_activity.py --netlist $(LP_BREAKDOWN)/synth/gated_rtl.v \
+		--synth $(LP_BREAKDOWN)/synth/1_synth.v --tree $(ACK_TREE) --work $(LP_BREAKDOWN)/gate_activity \
+		--out $(LP_BREAKDOWN)/gate_activity.tsv
+	$(PYTHON) scripts/gating_candidates.py --netlist $(ACK_BUILD)/9_finish.v --power $(ACK_RUN)/power/instances.tsv \
+		--groups $(LP_BREAKDOWN)/synth/1_synth.v --activity $(LP_BREAKDOWN)/gate_activity.tsv \
+		--slack $(LP_BREAKDOWN)/register_slack.tsv > $(LP_BREAKDOWN)/gating_candidates.txt
+	@cat $(LP_BREAKDOWN)/gating_candidates.txt

@@ -512,3 +512,67 @@ The graft's 237 nets are the cones' 103 nets and 13 register inputs, the
 the inputs of the removed gates. Each new register adds two scan nets (its
 own output, and the predecessor's output that now reaches it) and one leaf
 clock net.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is the 1.1 RTL implemented again from synthesis, with clock
+gates, for less power in the same abstract. The outline, pins and their
+order, the SRAM places, the power grid and the context-file bank rule are
+1.1's. The pins come from a DEF of 1.1's final database
+(``views/sopot_tse_ack/sopot_tse_pins.def``, written by
+``scripts/pin_def.py``) and are placed before the first global placement,
+so the new placement does not move them. The 1.0 and 1.1 builds read none
+of 1.2's files: its settings are in ``flow/lp_setup.tcl``, its own stage
+scripts are ``flow/lp_synth.tcl`` and ``flow/lp_gpl.tcl``, and 1.1's tree is
+copied from the fixed list ``eco/ack_tree.files``, which holds the files of
+1.1's closing run.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis runs Yosys's ``clockgate`` before flop mapping, so that registers
+that load under one enable share an ICGx2 (LVT) instead of each having a
+recirculating mux. A gate needs at least 8 flops. Its test input is tied to
+``scan_en``, so every flop shifts. The following keep their muxes and the
+free clock:
+
+- registers behind an RTL gate (GHASH, the round units and the keystream
+  FIFOs), since a second gate in series breaks the insertion cap,
+- the request skid, the payload boundary register, the egress skid and the
+  APB unit, which sit on port paths whose budgets count from the mean clock
+  arrival,
+- the groups whose data inputs had less than 60 ps of setup slack at SS in
+  1.1. The gate sees the clock one gate delay (43 to 83 ps at SS) ahead of
+  its flops, and its enable must settle before that, so 60 ps covers the
+  gate's delay less the mux that it replaces. These are the context file's
+  ICRC fields (33 to 35 ps), the segmenter's two packet slots (11 and 28
+  ps) and its AAD block (56 ps), and the ICRC result register (38 ps).
+
+With these rules the synthesis has 34 gates over 3,744 flops, and 77,343
+cells against 84,610 for 1.1.
+
+Power goal
+~~~~~~~~~~
+
+The breakdown of 1.1 is in the runs record's power breakdown. The gated
+groups' flops and their share of the leaf buffers draw 8.29 mW in the
+workload, and the gates' idle fractions there give 7.68 mW of saving. Of
+that, 85% is counted, because the flop figure includes the data pins'
+internal power and every gate's clock pin still toggles, and the 34 gates
+add about 0.1 mW when open. So the goal is:
+
+.. math::
+
+   P \le 72.27 - 0.85 \times 7.68 + 0.1 = 65.84 \;\text{mW}
+
+rounded up to 66.0 mW, which is 8.7% below 1.1 and under the bar of
+68.7 mW. The aim stays 65.0 mW. Area and cell count are bounded by 1.1's
+(13,837.4 um\ :sup:`2` and 98,231 cells).
+
+Leakage is judged at SS apart from the power goal, because at TT the block
+leaks 0.79 mW of the 72.27. At SS 1.1 leaks 1.8875 mW, of which 0.6445 mW
+is the SRAMs' typical view, so 30% less (1.321 mW) asks the standard cells
+to drop from 1.243 to 0.677 mW. An SLVT cell leaks about 69 nW at SS, an
+LVT one 10.7 nW and an RVT one 2.2 nW, so this comes from threshold-voltage
+swaps after the detailed route, on cells with setup slack to spare.

@@ -1,0 +1,34 @@
+"""Release 1.2 report scripts on bad inputs."""
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "lp")
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable, *arguments], cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_pin_def_fails_without_pins(tmp_path):
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "no_pins.def"), str(tmp_path / "pins.def"),
+                        "--source", "a bad case"])
+    assert code == 1
+    assert "no PINS section" in output
+
+
+def test_pin_def_keeps_outline_and_pins(tmp_path):
+    out = tmp_path / "pins.def"
+    code, output = run(["scripts/pin_def.py", "views/sopot_tse_ack/sopot_tse_pins.def", str(out), "--source", "test"])
+    assert code == 0, output
+    text = out.read_text()
+    assert "DIEAREA ( 0 0 ) ( 212004 170640 ) ;" in text
+    assert "PINS 913 ;" in text and "COMPONENTS" not in text
+
+
+def test_power_breakdown_fails_on_missing_figures():
+    code, output = run(["scripts/power_breakdown.py", os.path.join(CASES, "bad_run")])
+    assert code == 1
+    assert "report.json has no clock_power_mw" in output
