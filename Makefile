@@ -159,7 +159,7 @@ early: $(BUILD)/4_gpl.odb
 	signoff run signoff/sopot_tse.toml --early $(BUILD)/4_gpl.odb
 
 test-own-checks:
-	$(PYTHON) -m pytest -q tests/test_own_checks.py
+	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_leakage_hold.py tests/test_lp_scripts.py
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -230,9 +230,11 @@ own-checks:
 	@$(MAKE) --no-print-directory -k -j3 --output-sync=target $(OWN_CHECKS) \
 		&& echo "own checks passed" || { echo "own checks failed, see the make errors above"; exit 1; }
 
-# The whole sign-off from a clean checkout: the flow to GDS, the views,
-# release 1.1's ECO on the 1.0 database and its views, the sign-off command
-# on both configurations and every own check of both
+# The sign-off of releases 1.0 and 1.1 from a clean checkout, as their
+# closing run T12 made it: the flow to GDS, the views, release 1.1's ECO on
+# the 1.0 database and its views, the sign-off command on both
+# configurations and every own check of both. make signoff, at the end of
+# this file, signs off the newest release.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 # Cores for each of the two sign-off runs, which run side by side
@@ -248,9 +250,9 @@ SIGNOFF_JOBS ?= 7
 # prints its report when it ends, and the own checks' output follows.
 SIGNOFF_AFTER := $(ACK_BUILD)/8_eco.odb
 
-.PHONY: signoff signoff-full signoff-ack signoff-own signoff-ack-own
+.PHONY: signoff-earlier signoff-full signoff-ack signoff-own signoff-ack-own
 
-signoff:
+signoff-earlier:
 	@mkdir -p $(BUILD)/reports $(ACK_BUILD)/reports
 	@status=0; $(MAKE) --no-print-directory -k -j6 --output-sync=target \
 		signoff-full signoff-ack signoff-own signoff-ack-own || status=1; \
@@ -268,22 +270,26 @@ signoff-own: $(FINAL).gds views | $(SIGNOFF_AFTER)
 signoff-ack-own: ack-finish ack-views ack-tree
 	@$(MAKE) --no-print-directory ack-own-checks > $(ACK_BUILD)/reports/own_checks.txt 2>&1
 
-# Continuous integration: model, bench and flow through global placement
+# Continuous integration: model, bench and 1.2's flow through global placement
 # The function checks and the flow share nothing, so they run side by side,
 # each printing its output when it ends. The short function checks run
-# beside the bench and mutants, which take most of the time.
+# beside the bench and mutants, which take most of the time. 1.0's flow is
+# left out, since both flows together would take CI past half an hour.
 CI_FLOW_THREADS ?= 8
 
-.PHONY: ci-function ci-flow
+.PHONY: ci-function ci-flow lp-signoff-function lp-floorplan-check lp-signoff-early
 
+# Both halves read 1.1's patched tree, which is made once ahead of them.
 ci:
+	$(MAKE) ack-tree
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j5 --output-sync=target test-model test-own-checks reset-x signoff-function ack-signoff-function
+	$(MAKE) -j6 --output-sync=target test-model test-own-checks reset-x signoff-function ack-signoff-function \
+		lp-signoff-function
 
 ci-flow:
-	$(MAKE) THREADS=$(CI_FLOW_THREADS) gpl floorplan-check signoff-early
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) lp-gpl lp-floorplan-check lp-signoff-early
 
 # Four-state reset check
 # The bad case runs first and must be caught, so a check that cannot fail is noticed.
@@ -576,7 +582,7 @@ LP_LOGS := $(LP_BUILD)/logs
 LP_CONFIG := signoff/sopot_tse_lp.toml
 LP_COMMON := $(FLOW_COMMON) flow/lp_setup.tcl
 
-.PHONY: lp-synth lp-floorplan lp-scan lp-gpl lp-place lp-cts lp-grt lp-route lp-pin-def
+.PHONY: lp-synth lp-floorplan lp-scan lp-gpl lp-place lp-cts lp-grt lp-route lp-eco lp-vt lp-finish lp-pin-def
 
 lp-synth: $(LP_BUILD)/1_synth.v
 lp-floorplan: $(LP_BUILD)/2_floorplan.odb
@@ -586,6 +592,9 @@ lp-place: $(LP_BUILD)/5_place.odb
 lp-cts: $(LP_BUILD)/6_cts.odb
 lp-grt: $(LP_BUILD)/7_grt.odb
 lp-route: $(LP_BUILD)/7_route.odb
+lp-eco: $(LP_BUILD)/8_eco.odb
+lp-vt: $(LP_BUILD)/8_vt.odb
+lp-finish: $(LP_BUILD)/9_finish.gds
 
 ifneq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
 
@@ -595,7 +604,7 @@ $(LP_STAMPS)/scan.inputs: flow/scan.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/gpl.inputs: flow/lp_gpl.tcl flow/stitch.tcl flow/bank_arrays.tcl views/sopot_tse_ack/sopot_tse_pins.def \
 	$(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/place.inputs: flow/place.tcl $(LP_COMMON) constraints/func.sdc
-$(LP_STAMPS)/cts.inputs: flow/cts.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/cts.inputs: flow/lp_cts.tcl flow/lp_scan_order.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/grt.inputs: flow/grt.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/route.inputs: flow/route.tcl $(LP_COMMON) constraints/func.sdc
 
@@ -629,13 +638,47 @@ $(LP_BUILD)/5_place.odb: $(LP_STAMPS)/place.inputs $(LP_BUILD)/4_gpl.odb
 	$(call lp_stage,flow/place.tcl,5_place)
 
 $(LP_BUILD)/6_cts.odb: $(LP_STAMPS)/cts.inputs $(LP_BUILD)/5_place.odb
-	$(call lp_stage,flow/cts.tcl,6_cts)
+	$(call lp_stage,flow/lp_cts.tcl,6_cts)
 
 $(LP_BUILD)/7_grt.odb: $(LP_STAMPS)/grt.inputs $(LP_BUILD)/6_cts.odb
 	$(call lp_stage,flow/grt.tcl,7_grt)
 
 $(LP_BUILD)/7_route.odb: $(LP_STAMPS)/route.inputs $(LP_BUILD)/7_grt.odb
 	$(call lp_stage,flow/route.tcl,7_route)
+
+# Timing ECO by 1.0's scripts, one route session an attempt
+$(LP_STAMPS)/eco.inputs: flow/eco.tcl flow/eco_route.tcl $(LP_COMMON) constraints/func.sdc
+
+$(LP_BUILD)/8_eco.odb: $(LP_STAMPS)/eco.inputs $(LP_BUILD)/7_route.odb
+	$(call lp_stage,flow/eco.tcl,8_eco)
+	@rm -f $(LP_BUILD)/reports/8_eco_extra_nets.txt
+	@for attempt in 1 2 3 4; do \
+		full=; [ $$attempt = 4 ] && full=1; \
+		echo "openroad flow/eco_route.tcl (1.2) -> $(LP_LOGS)/8_eco_route_$$attempt.log"; \
+		BUILD_DIR=$(abspath $(LP_BUILD)) ECO_FULL_REROUTE=$$full \
+			$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(LP_LOGS)/8_eco_route_$$attempt.log 2>&1; \
+		status=$$?; \
+		case $$status in 0) exit 0 ;; 3|4) tail -3 $(LP_LOGS)/8_eco_route_$$attempt.log ;; *) tail -25 $(LP_LOGS)/8_eco_route_$$attempt.log; exit 1 ;; esac; \
+	done; echo "lp eco: no attempt routed clean"; exit 1
+
+# Threshold-voltage swaps for leakage, on the routed database
+$(LP_STAMPS)/vt.inputs: flow/lp_vt_swap.tcl $(LP_COMMON) constraints/func.sdc
+
+$(LP_BUILD)/8_vt.odb: $(LP_STAMPS)/vt.inputs $(LP_BUILD)/8_eco.odb
+	$(call lp_stage,flow/lp_vt_swap.tcl,8_vt)
+
+# Fill and GDS by 1.0's scripts
+$(LP_STAMPS)/finish.inputs: flow/finish.tcl flow/gds.py $(LP_COMMON)
+
+$(LP_BUILD)/9_finish.gds: $(LP_STAMPS)/finish.inputs $(LP_BUILD)/8_vt.odb
+	@mkdir -p $(LP_LOGS)
+	@echo "openroad flow/finish.tcl (1.2) -> $(LP_LOGS)/9_finish.log"
+	@BUILD_DIR=$(abspath $(LP_BUILD)) FINISH_FROM=8_vt $(OPENROAD) -no_init -exit flow/finish.tcl \
+		> $(LP_LOGS)/9_finish.log 2>&1 || { tail -25 $(LP_LOGS)/9_finish.log; exit 1; }
+	@echo "klayout flow/gds.py -> $(LP_LOGS)/9_gds.log"
+	@$(PYTHON_EXE) flow/gds.py $(LP_BUILD)/9_finish.def $@ > $(LP_LOGS)/9_gds.log 2>&1 || { tail -25 $(LP_LOGS)/9_gds.log; exit 1; }
+
+$(LP_BUILD)/9_finish.odb: $(LP_BUILD)/9_finish.gds ;
 
 endif
 
@@ -671,3 +714,99 @@ lp-breakdown:
 		--groups $(LP_BREAKDOWN)/synth/1_synth.v --activity $(LP_BREAKDOWN)/gate_activity.tsv \
 		--slack $(LP_BREAKDOWN)/register_slack.tsv > $(LP_BREAKDOWN)/gating_candidates.txt
 	@cat $(LP_BREAKDOWN)/gating_candidates.txt
+
+# Hand-off views of 1.2, kept apart from those of 1.0 and 1.1
+LP_VIEWS := $(LP_BUILD)/views
+
+.PHONY: lp-views lp-own-checks
+
+lp-views: $(LP_VIEWS)/sopot_tse.lef $(LP_VIEWS)/sopot_tse.gds
+
+ifneq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
+
+$(LP_VIEWS)/%: VIEWS_DB = $(LP_BUILD)/9_finish.odb
+
+$(LP_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.odb $(BUILD)/func_model.sdc
+	$(call views_session,$*,$(LP_VIEWS),extract,lp_views_$*)
+
+$(LP_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.odb $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ff.lib
+	$(call views_session,,$(LP_VIEWS),extract,lp_views)
+
+$(LP_VIEWS)/sopot_tse.gds: $(LP_BUILD)/9_finish.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+endif
+
+# Own checks on 1.2's final database
+# The 1.0 check rules run with BUILD set to 1.2's folder. The scan shift must
+# fail with one synthesis gate's test input tied low. The leakage at SS must
+# be 30% under 1.1's 1.8875 mW, and a small block over a lower bar must fail.
+LP_LEAKAGE_MAX_MW := 1.321
+LP_CUT_GATE := u_req_intake.clock_gate_3
+
+lp-own-checks: $(LP_BUILD)/9_finish.gds lp-views $(ACK_BUILD)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target $(ACK_OWN_FINAL) BUILD=$(LP_BUILD) FINAL_DEP= || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(LP_BUILD)/9_finish.odb --work $(LP_BUILD)/scan_sim_cut \
+		--cut-gate $(LP_CUT_GATE) > $(LP_BUILD)/reports/scan_sim_cut.txt 2>&1 \
+		&& { echo "scan shift with $(LP_CUT_GATE) cut passed, so the check cannot see a gate"; status=1; } \
+		|| grep -E "^FAIL|scan_shift_sim" $(LP_BUILD)/reports/scan_sim_cut.txt | head -3; \
+	LEAK_NETLIST=tests/cases/leakage/small_block.v LEAK_TOP=small_block LEAK_MAX_MW=0.1 BUILD_DIR=$(abspath $(LP_BUILD)) \
+		$(OPENROAD) -no_init -exit scripts/leakage_ss.tcl > $(LP_BUILD)/reports/leakage_bad.txt 2>&1 \
+		&& { echo "leakage over its bar passed"; status=1; } || grep "leakage_ss: FAIL" $(LP_BUILD)/reports/leakage_bad.txt; \
+	LEAK_DB=$(abspath $(LP_BUILD))/9_finish.odb LEAK_MAX_MW=$(LP_LEAKAGE_MAX_MW) BUILD_DIR=$(abspath $(LP_BUILD)) \
+		$(OPENROAD) -no_init -exit scripts/leakage_ss.tcl > $(LP_BUILD)/reports/leakage_ss.txt 2>&1 || status=1; \
+	grep -E "^Leakage|leakage_ss" $(LP_BUILD)/reports/leakage_ss.txt; \
+	$(PYTHON) scripts/reset_x_sim.py --design $(ACK_BUILD)/design.json --build $(LP_BUILD)/reset_x \
+		--case tests/cases/reset_x/skid_valid_unreset --expect-x egr_tvalid || status=1; \
+	$(PYTHON) scripts/reset_x_sim.py --design $(ACK_BUILD)/design.json --build $(LP_BUILD)/reset_x || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/setup.tcl \
+		--floorplan $(LP_BUILD)/2_floorplan.def --placed $(LP_BUILD)/9_finish.def || status=1; \
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(LP_BUILD)/9_finish.def \
+		--lef tests/cases/views/pin_on_wrong_edge.lef --expect-fail "pin pay_tvalid is on the east edge" || status=1; \
+	$(PYTHON) scripts/check_views.py --def $(LP_BUILD)/9_finish.def \
+		--corners $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ss.lib --expect-fail "clock-to-output is not faster" || status=1; \
+	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_views.py --def $(LP_BUILD)/9_finish.def \
+		--config $(LP_CONFIG) --lef $(LP_VIEWS)/sopot_tse.lef --gds $(LP_VIEWS)/sopot_tse.gds \
+		--lib $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ff.lib \
+		--corners $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ff.lib || status=1; \
+	[ $$status = 0 ] && echo "1.2 own checks passed" || { echo "1.2 own checks failed, see above"; exit 1; }
+
+# Sign-off of the newest release, 1.2, from a clean checkout: its flow to
+# GDS, its views, the sign-off command and every own check, side by side
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+.PHONY: signoff signoff-lp signoff-lp-own
+
+signoff:
+	@mkdir -p $(LP_BUILD)/reports
+	@status=0; $(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lp signoff-lp-own || status=1; \
+		cat $(LP_BUILD)/reports/own_checks.txt; exit $$status
+
+signoff-lp: $(LP_BUILD)/9_finish.gds lp-views
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lp $(SIGNOFF_ARGS)
+
+signoff-lp-own: $(LP_BUILD)/9_finish.gds lp-views
+	@$(MAKE) --no-print-directory lp-own-checks > $(LP_BUILD)/reports/own_checks.txt 2>&1
+
+# 1.2's configuration, its function checks from 1.1's patched tree, and its
+# floorplan and early checks on the globally placed database
+lp-signoff-function: $(ACK_BUILD)/design.json
+	signoff validate $(LP_CONFIG)
+	signoff run $(LP_CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/lp_function
+
+lp-floorplan-check: $(LP_BUILD)/4_gpl.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/setup.tcl \
+		--floorplan $(LP_BUILD)/2_floorplan.def --placed $(LP_BUILD)/4_gpl.def
+
+lp-signoff-early: $(LP_BUILD)/4_gpl.odb
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/lp_early
+
+# Picture of 1.2 with its synthesis clock gates marked
+.PHONY: lp-picture
+
+lp-picture: $(LP_BUILD)/reports/lp_routed.png
+
+$(LP_BUILD)/reports/lp_routed.png: $(STAMPS)/picture.inputs $(LP_BUILD)/9_finish.gds
+	grep -oE '^ *- [^ ]*clock_gate_[0-9]+ ICG' $(LP_BUILD)/9_finish.def | awk '{print $$2}' > $(LP_BUILD)/reports/lp_gates.txt
+	$(PYTHON_EXE) flow/block_picture.py $(LP_BUILD)/9_finish.def $@ --mark $(LP_BUILD)/reports/lp_gates.txt

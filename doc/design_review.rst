@@ -234,6 +234,76 @@ SR9, in the closing run T12 at ``568f403`` (one ``make signoff`` from an
 empty build folder), and the release run SR9r on the same database passed
 with them.
 
+Release 1.2 review
+------------------
+
+The release 1.2 plan (power recovery, a new implementation of the 1.1 RTL
+in the same abstract) was read against the requirements, the 1.1 build and
+its records, and the kit's Liberty. The abstract, function and limits that
+1.2 keeps held in every case read. The faults were in where clock gates may
+go, in how the power goal was set, and in keeping the earlier builds intact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A synthesis gate on registers that are already behind an RTL gate
+       (round units, GHASH, keystream and tag FIFOs) adds 43 to 83 ps at
+       SS on top of 1.1's latest sink at 292.9 ps, so sinks land near 335
+       to 375 ps against the 350 ps cap, and such a gate sees the clock
+       levels before its flops.
+     - high
+     - Only registers on a unit's own free clock are gated. Each gate is
+       copied by location so that it drives one leaf cluster of at most 20
+       flops, in place of a leaf buffer.
+     - the insertion-delay own check at SS, TT and FF; clock gating
+       checks in the 1.2 sign-off run
+   * - P2
+     - A goal of 65.0 mW fixed ahead of the breakdown needs 7.27 mW from
+       clock gating alone, because leakage at TT is under 1 mW and the hold
+       buffers switch little.
+     - medium
+     - The breakdown of 1.1 comes first and the goal is derived from the
+       gated groups' clock power and idle fractions in the workload (66.0
+       mW, the plan's section "Power goal"). Threshold-voltage swaps count
+       only toward the leakage at SS.
+     - the breakdown record; ``power_mw`` goal in the 1.2 sign-off run;
+       the own SS leakage check
+   * - P3
+     - The skid buffers load each entry under one registered enable, so
+       they pass the slack rule, but a late gated branch next to their free
+       valid and ready flops breaks the port skew the clocks check holds
+       and needs hold buffers at FF on every request input.
+     - medium
+     - The request skid, the payload boundary register, the egress skid
+       and the APB unit keep the free clock.
+     - clocks and slack in the 1.2 sign-off run; the hold-buffer count in
+       its record
+   * - P4
+     - Downsizing a routed cell makes it narrower, which moves its pins and
+       needs legalisation and a reroute, 35 to 42 minutes an attempt in
+       1.1.
+     - medium
+     - Sizing is done up to the clock-tree stage. After the detailed
+       route only threshold-voltage swaps, which keep the footprint and the
+       pins, are made.
+     - placement and routing checks of the 1.2 sign-off run
+   * - P5
+     - The 1.1 tree copied whole folders and every 1.0 stage hashes the
+       common setup, so new 1.2 files or a changed setup would rebuild 1.0
+       and 1.1 and could move their databases.
+     - medium
+     - 1.2's settings are in ``flow/lp_setup.tcl``, its stage scripts have
+       names of their own, and 1.1's tree is copied from the fixed list
+       ``eco/ack_tree.files``, which holds the files of 1.1's closing run.
+     - the diff against ``568f403`` in the 1.2 record
+
 Reset cases
 -----------
 

@@ -14,7 +14,7 @@ set text [read $file]
 close $file
 set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
 set placed 0
-foreach {- name layer x0 y0 x1 y1 status x y} [regexp -all -inline $pin_pattern $text] {
+foreach {match name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- $pin_pattern $text] {
     set name [string map {\\ {}} $name]
     set size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
     set location [list [expr {($x + ($x0 + $x1) / 2.0) / 1000.0}] [expr {($y + ($y0 + $y1) / 2.0) / 1000.0}]]
@@ -32,8 +32,26 @@ global_placement -skip_io -density $place_density
 source $flow_dir/stitch.tcl
 check_constraints 4_gpl
 
-# Context-file field banks, by 1.0's rule
+# Context-file field banks
+# 1.0's rule anchors the counter bank on the keystream's first placement,
+# which differs here, so the array is moved back to 1.1's origin.
 source $flow_dir/bank_arrays.tcl
+set counter_bank_origin {30510 38880}
+set counter_flops [lmap inst [$block getInsts] {
+    expr {[string match u_ctx_file.counter_q* [$inst getName]] ? $inst : [continue]}
+}]
+set min_x [tcl::mathfunc::min {*}[lmap inst $counter_flops { lindex [$inst getLocation] 0 }]]
+set min_y [tcl::mathfunc::min {*}[lmap inst $counter_flops { lindex [$inst getLocation] 1 }]]
+foreach inst $counter_flops {
+    lassign [$inst getLocation] x y
+    set y [expr {$y - $min_y + [lindex $counter_bank_origin 1]}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $row_orients $y]
+    $inst setLocation [expr {$x - $min_x + [lindex $counter_bank_origin 0]}] $y
+    $inst setPlacementStatus FIRM
+}
+puts "bank_arrays: counter flops moved to 1.1's origin, by ([expr {[lindex $counter_bank_origin 0] - $min_x}]\
+    [expr {[lindex $counter_bank_origin 1] - $min_y}]) dbu"
 
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 foreach inst [[ord::get_db_block] getInsts] {

@@ -46,6 +46,7 @@ T11   (working) swap     +11.4    0         +4.1   n/a      0      19,615    98,
 T11   (working) final    +11.4    0         +4.1   n/a      0      19,615    98,231
 T12   568f403   final    +18.7    0         +4.1   n/a      0      19,606    98,139
 T12   568f403   ack      +11.4    0         +4.1   n/a      0      19,615    98,231
+T13   (working) place    -8.5     -0.027    n/a    n/a      n/a    18,061    84,194
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -177,3 +178,9 @@ placement, its route row is the ECO route's own extraction, and its swap row
 follows one threshold-voltage swap of a new register for hold. Its cell
 count is the final netlist's standard cells without fill (98,139 in 1.0,
 plus 110 added and 18 removed). The record is ``runs/t11_ack_eco.rst``.
+
+T13 is release 1.2's first pass, in the working checkout: a new
+implementation of 1.1's patched RTL with 34 synthesis clock gates, 1.1's
+pins and the scan chains cut again by clock leaf. Its place row is trial D
+of the record, whose clock-tree trials are in ``runs/t13_lp_first_pass.rst``
+with the power breakdown of 1.1 in ``runs/lp_breakdown.rst``.

@@ -460,6 +460,19 @@ def break_chain(netlist, chains, request, work):
     return path
 
 
+def cut_gate(netlist, name, work):
+    """A copy of the netlist with one clock gate's test input tied low."""
+    pattern = re.compile(r"(\s\\?" + re.escape(name) + r"\s*\([^;]*?\.SE\()([^()]*)(\))", re.S)
+    text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(3), netlist.text, count=1)
+    if count != 1:
+        raise ScanError(f"cannot find the SE pin of clock gate {name} in {netlist.path}")
+    path = os.path.join(work, "cut_" + os.path.basename(netlist.path))
+    with open(path, "w") as output:
+        output.write(text)
+    print(f"tied SE of clock gate {name} low")
+    return path
+
+
 def write_netlist(database, work):
     netlist = os.path.join(work, os.path.splitext(os.path.basename(database))[0] + ".v")
     run(["openroad", "-no_init", "-exit", "-threads", "1", os.path.join(ROOT, "scripts", "write_netlist.tcl")],
@@ -479,6 +492,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-chain", metavar="CHAIN:POSITION",
                         help="simulate a copy whose flop at POSITION of CHAIN has its SI on its own D net")
+    parser.add_argument("--cut-gate", metavar="INSTANCE",
+                        help="simulate a copy whose clock gate INSTANCE has its test input tied low")
     args = parser.parse_args()
 
     start = time.time()
@@ -508,6 +523,9 @@ def scan_shift(args, work):
         design = break_chain(netlist, chains, args.break_chain, work)
         netlist = Netlist(design, args.top)
         chains, owner = trace_chains(Graph(netlist, directions), CHAINS)
+    if args.cut_gate:
+        design = cut_gate(netlist, args.cut_gate, work)
+        netlist = Netlist(design, args.top)
 
     # Structure
     failures = 0

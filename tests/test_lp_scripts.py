@@ -32,3 +32,11 @@ def test_power_breakdown_fails_on_missing_figures():
     code, output = run(["scripts/power_breakdown.py", os.path.join(CASES, "bad_run")])
     assert code == 1
     assert "report.json has no clock_power_mw" in output
+
+
+def test_scan_shift_fails_with_a_gate_test_input_cut(tmp_path):
+    code, output = run(["scripts/scan_shift_sim.py", os.path.join(ROOT, "tests", "cases", "scan", "chains_good.v"),
+                        "--simulator", "icarus", "--work", str(tmp_path), "--cut-gate", "clock_gate"])
+    assert code == 1
+    assert "tied SE of clock gate clock_gate low" in output
+    assert "FAIL chain 2" in output

@@ -1,0 +1,92 @@
+T13: release 1.2, first pass
+============================
+
+T13 is the first implementation of release 1.2 in the working checkout, at
+8 threads up to placement and 12 from the clock tree on. Synthesis gates
+3,744 flops under 34 ICGx2 gates (``flow/lp_synth.tcl``), and the netlist
+has 77,343 cells against 84,610 for 1.1, because the recirculating muxes are
+gone. Global placement takes 1.1's pins from the pin DEF before it places
+anything, and the counter bank of the context file is moved back to 1.1's
+origin (it had landed 6.0 um east and 0.8 um north, since 1.0's rule
+anchors it on the keystream's first placement). The ICRC bank came out at
+1.1's place by the same rule. ``make lp-floorplan-check`` passed (51.2%
+utilization, eight chains of 1,575 or 1,576 flops), and ``signoff run
+--early`` on the placed database passed its lock, placement, constrained,
+exceptions and sdc checks.
+
+Placement
+---------
+
+========================= ========= ========= ======= ========= =========
+Placement                 WNS ps    TNS ns    Cells   SLVT      Area um2
+========================= ========= ========= ======= ========= =========
+1.0 (T10)                 -2.7      -0.022    92,462  n/a       18,816
+1.2, gates copied by      -8.8      -0.028    84,440  0.8%      18,139
+cluster (trial A)
+1.2, gates as synthesised -8.5      -0.027    84,194  0.8%      18,061
+(trial D, kept)
+========================= ========= ========= ======= ========= =========
+
+The worst paths at placement are GHASH's ``x_q`` loads, which no gate
+touches, and the clock-tree stage repairs them as in 1.0.
+
+Clock tree and the gates
+------------------------
+
+The insertion delay is read at SS on each stage's placement estimates
+(``scripts/clock_insertion.tcl``), split by where each flop's clock comes
+from: the free tree, a synthesis gate, or one of the RTL's gates. On 1.0's
+clock-tree database the same reading gives 257 to 300 ps (free flops 282.8
+ps mean, RTL-gated 280.6 ps).
+
+=============================== ====== ============== ============== ============== ===========
+Trial                           Gates  Free (mean,    Synthesis      RTL gates      Over 350 ps
+                                       max)           gates          (mean, max)
+=============================== ====== ============== ============== ============== ===========
+A: gates copied at placement,   245    332.9, 350.6   350.8, 390.6   323.4, 354.7   2,645
+each over at most 20 flops
+B: A with each gate raised a    245    n/a            max 406.4      n/a            2,411
+level and its buffer removed
+C: A's placement, a gate for    1,229  288.3, 355.2   325.8, 415.2   285.1, 300.5   676 gated
+each leaf and group
+C': C on D's placement          867    286.0, 353.7   304.4, 353.0   295.7, 320.8   18 gated
+D: gates as synthesised, each   34     315.7, 335.4   308.2, 340.7   304.2, 326.0   none
+with a tree of its own
+=============================== ====== ============== ============== ============== ===========
+
+In trial A the tree builder took every copy as a sink, clocked it at the
+flops' own latency behind delay buffers, and put a buffer under it, so the
+gated flops came a gate and a buffer late and the rest of the tree was
+pulled after them. Raising the gates a level (B) left them on the delay
+buffers and made the drive of the gate alone too weak. Gates at the leaves
+(C) match the free flops only where a leaf holds many flops of one group
+(the free flops over 350 ps in C and C' were not counted);
+most leaves mix groups, so C needed 867 to 1,229 gates, each with a clock
+pin that toggles every cycle, and still missed the cap. D builds a tree
+under each of the 34 gates, as 1.0 did for the RTL's gates, and stays
+within the cap at every sink with 9 ps to spare at the clock-tree stage,
+where 1.0 had 50. Its gates also stop the buffers of their trees, which A
+and C did not. D is kept, and the scripts of A to C were removed. The
+plan's figure of about 300 ps at the clock-tree stage is not met (341 ps).
+
+Scan order by leaf
+------------------
+
+``flow/lp_scan_order.tcl`` cuts the chains again after the tree, so that
+the flops of each leaf follow one another. In 1.1, no scan input fed from
+a flop on the same leaf had a hold buffer, and 43% of those fed from
+another leaf did (2,931 of 6,869). On 1.0's clock-tree database the new
+order gives 11,847 links within a leaf and 738 across, and the scan shift
+simulation passed through all eight chains of the reordered netlist
+(``scripts/scan_shift_sim.py``, 221 s). On trial D it gives 11,663 links
+within a leaf and 929 across. In trial A the hold repair of the clock-tree
+stage inserted 1,782 buffers, where 1.0's inserted 3,888.
+
+Not yet done
+------------
+
+Downsizing at the clock-tree stage with ``repair_timing -recover_power
+100`` had not finished its first iteration after 10 minutes on 85,000
+cells, a slowness that OpenROAD's issue tracker also reports, so it was
+stopped and T13 has no downsizing. The stages from the clock tree of trial
+D on are in the runs table once they have run.
