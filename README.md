@@ -80,6 +80,28 @@ records and documents.
 The 110 added cells are 103 gates and 7 registers, and the ECO swapped one
 of its own registers from LVT to RVT for hold.
 
+Release 1.2 is in progress and not signed off. It implements the 1.1 RTL
+again from synthesis, for less power with the same abstract: 1.1's outline,
+pins, pin order, SRAM places, power grid and context-file banks, and the
+same function, constraints and limits. Synthesis puts 34 clock gates over
+3,744 flops whose registers load under a shared enable, in place of their
+recirculating muxes, and the scan chains are cut again by clock leaf after
+the tree to save hold buffers. The power breakdown of 1.1 that sets its goal
+is [runs/lp_breakdown.rst](runs/lp_breakdown.rst): 1.1 draws 72.27 mW in the
+workload, the gated groups' clock draws 8.29 mW of it and their idle
+fractions give an estimated 7.68 mW back, so `signoff/sopot_tse_lp.toml`
+asks for at most 66.0 mW, with cell area and cell count at most 1.1's and
+the leakage at SS (an own check) 30% under 1.1's 1.8875 mW. The first pass
+is T13 ([runs/t13_lp_first_pass.rst](runs/t13_lp_first_pass.rst)). No 1.2
+database has been signed off yet, and 1.2 has no release.
+
+The 1.0 and 1.1 builds read none of 1.2's files: 1.2's settings are in
+`flow/lp_setup.tcl`, its scripts are named `lp_*`, and 1.1's patched tree is
+copied from the fixed file list `eco/ack_tree.files`, which holds the files
+of 1.1's closing run. Since `568f403`, the inputs of the 1.0 and 1.1 stages
+(RTL, flow scripts, constraints, the patch and the copied tree) are
+unchanged, so T12's databases stand for both releases.
+
 ![Release 1.1 with the ECO's cells](runs/ack_routed.png)
 
 The picture is T11's final block, drawn by `make ack-picture`, with the
@@ -135,8 +157,9 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for release 1.1 on the patched tree, and beside them the flow through global placement, the floorplan check and `signoff --early`. 25 minutes in a clean clone of `11ba00c` with an empty HOME and nothing else running (24 before the 1.1 checks joined it), and 25 min 54 s in one of `16e613f` beside two short bench simulations, against an aim of 20; the flow through global placement (about 23 minutes) is the longest part |
-| `make signoff` | the whole flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `eedb933` with an empty HOME it passed in 31 min 56 s, while T13's clock tree and global and detailed route ran beside it at 12 threads, and its 1.2 databases up to global placement were bit for bit T13's. Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
+| `make signoff` | the newest release, 1.2: its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Not yet run whole |
+| `make signoff-earlier` | releases 1.0 and 1.1 as their closing run T12 built them (T12 called it `make signoff`): the 1.0 flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the final database, into `build/sopot_tse/views` |
 | `make own-checks` | insertion delay at SS, TT and FF, context-file port slack, SLVT share, scan shift through every chain, four-state reset, floorplan targets, hand-off views against the floorplan and the ports table, and the FF timing model's clock-to-output against the SS model's |
@@ -147,6 +170,10 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `make ack-own-checks` | the own checks on the 1.1 database and the patched RTL |
 | `make ack-picture` | the 1.1 block with the ECO's cells marked |
 | `make ack-signoff-function` | `signoff` on lock, design and bench of the 1.1 configuration (part of `make ci`) |
+| `make lp-finish` | release 1.2 in `build/sopot_tse_lp`: gated synthesis of 1.1's patched tree, 1.0's floorplan and scan swap, global placement with 1.1's pins, placement, clock tree with the chains cut again by leaf, global and detailed route, 1.0's timing ECO, threshold-voltage swaps for leakage, fill and GDS. `make lp-gpl`, `lp-cts` and the other `lp-` stage targets stop earlier |
+| `make lp-views`, `make lp-own-checks`, `make lp-picture` | the 1.2 hand-off views, the own checks on the 1.2 database (1.0's, plus the leakage at SS against 1.321 mW and a scan shift with one gate's test input cut, which must fail), and the block with its clock gates marked |
+| `make lp-breakdown` | the power breakdown of 1.1 that set 1.2's goal, from T12's 1.1 database and sign-off run |
+| `make lp-signoff-function` | validates the 1.2 configuration and runs `signoff` on its lock, design and bench (part of `make ci`) |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
 `build/` is a scratch folder and is never committed. A flow stage reruns
@@ -165,9 +192,9 @@ SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`.
 | `tests/` | model tests, tests of the own checks and their cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the Tcl flow, one script per stage |
-| `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack, insertion delay, scan shift and four-state reset simulations |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `scripts/` | own checks: SLVT share, floorplan targets, context-file port slack, insertion delay, leakage at SS, scan shift and four-state reset simulations; and the reports of the power breakdown (power by kind and unit, hold buffers by the pins they feed, register slack, gate activity and gating candidates) |
+| `signoff/` | the sign-off configurations of 1.0, 1.1 and 1.2 and the specification's limits |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
-| `eco/` | the release 1.1 patch (RTL, model, bench and vectors) and the list of registers it changes |
-| `views/` | the committed LEF and SS and FF Liberty of 1.0, and of 1.1 in `views/sopot_tse_ack` |
+| `eco/` | the release 1.1 patch (RTL, model, bench and vectors), the list of registers it changes and the fixed list of files that its patched tree copies |
+| `views/` | the committed LEF and SS and FF Liberty of 1.0, and of 1.1 in `views/sopot_tse_ack` with the pin DEF that 1.2 keeps |
