@@ -290,9 +290,12 @@ go, in how the power goal was set, and in keeping the earlier builds intact.
        needs legalisation and a reroute, 35 to 42 minutes an attempt in
        1.1.
      - medium
-     - Sizing is done up to the clock-tree stage. After the detailed
-       route only threshold-voltage swaps, which keep the footprint and the
-       pins, are made.
+     - After the detailed route only threshold-voltage swaps, which keep
+       the footprint and the pins, are made for power. Timing repair sizes
+       cells up to global route, and the routed ECO only where a miss
+       outlasts its swaps, as in 1.0. Downsizing for power at the
+       clock-tree stage (``repair_timing -recover_power``) did not finish
+       in T13 and is not in the flow.
      - placement and routing checks of the 1.2 sign-off run
    * - P5
      - The 1.1 tree copied whole folders and every 1.0 stage hashes the

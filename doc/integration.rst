@@ -460,3 +460,32 @@ Pin             Function                       Shift
 so ``rst_n`` and ``presetn`` must stay still while the chains shift. The
 chip's test controller must hold ``scan_en`` and ``test_mode`` low in
 function.
+
+Release 1.2
+-----------
+
+Release 1.2 is meant as a drop-in for 1.1: the same function and the same
+abstract, implemented again for less power. Its outline, pins, pin order
+and pin layers are 1.1's, taken from a DEF of 1.1's final database
+(``views/sopot_tse_ack/sopot_tse_pins.def``) and placed before anything
+else, and its SRAM places, power grid, straps and feed points come from the
+same floorplan script as 1.0's and 1.1's. The sign-off configuration
+``signoff/sopot_tse_lp.toml`` holds the ports, pins, pin order and outline
+to that DEF in its ``[frozen]`` table. The chip therefore needs no change
+to its floorplan, grid or neighbours.
+
+Inside, 34 clock gates (ICGx2, LVT) stop the clock of 3,744 flops whose
+registers load under a shared enable, each gate with a tree of its own, and
+the scan chains are cut again so that the flops of each clock leaf follow
+one another. Scan keeps eight chains of 1,575 or 1,576 flops with the
+``pclk`` flops ahead of the lockup latch on chain 0, and every gate's test
+input is ``scan_en``, so shift clocks every flop. Cells with setup slack to
+spare are moved to slower threshold-voltage flavours after the detailed
+route, which lowers the leakage.
+
+1.2 is not signed off. Its clock insertion, port timing, power and leakage
+figures are given here once its closing run has read them from the final
+database and views. On T13's clock-tree stage the insertion delay at SS is
+262 to 341 ps on the placement's estimates, against 257 to 300 ps for 1.0's
+same stage, so a top that balances to the block's latency should expect the
+block about 30 ps later than 1.1.

@@ -552,6 +552,20 @@ free clock:
 With these rules the synthesis has 34 gates over 3,744 flops, and 77,343
 cells against 84,610 for 1.1.
 
+Clock tree, scan order and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each synthesis gate gets a tree of its own from the tree builder, as the
+RTL's gates do, and takes the place of a branch buffer in the free tree.
+Copies of the gates by cluster or by leaf were tried in T13 and came out
+later, or with too many gates, so they were dropped. The clock-tree stage
+then cuts the scan chains again so that the flops of each leaf follow one
+another, because a scan input fed from the same leaf never needed a hold
+buffer in 1.1. After the detailed route and the timing ECO, cells with at
+least 60 ps of setup slack at SS move to their next slower flavour, as
+long as they keep 20 ps, and a round that takes the worst slack under
+10 ps is undone. Clock-tree cells, gates and flops keep their flavour.
+
 Power goal
 ~~~~~~~~~~
 

@@ -19,8 +19,12 @@ report_stage 8_vt_before
 # output slews stay under the margin that the other stages keep
 set slack_guard 20.0
 set slew_guard [expr {0.9 * 320.0}]
-# Cells are taken in rounds, from the most slack down
+# Cells are taken in rounds, from the most slack down. A swapped cell loads
+# its driver a little more, which can cost paths that do not pass through
+# it, so a round that takes the worst slack under the floor is undone whole
+# and ends the swaps.
 set thresholds {400 250 160 110 80 60}
+set setup_floor [expr {min(10.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 
 proc slower_master {name} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
@@ -72,6 +76,7 @@ foreach inst [sta::network_leaf_instances] {
 puts "lp_vt_swap: [llength $candidates] candidate cells"
 
 set swapped {}
+set original {}
 foreach threshold $thresholds {
     set batch {}
     foreach inst $candidates {
@@ -93,14 +98,36 @@ foreach threshold $thresholds {
             replace_cell $inst [lindex $swap 0]
             incr undone
         } else {
-            dict set swapped [get_full_name $inst] [lindex $swap 1]
+            set name [get_full_name $inst]
+            if {![dict exists $original $name]} {
+                dict set original $name [lindex $swap 0]
+            }
+            dict set swapped $name [lindex $swap 1]
         }
     }
     if {$undone} {
         read_routed_parasitics 8_eco
     }
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "lp_vt_swap: from %d ps, %d swaps, %d undone, setup %.1f ps" $threshold \
-        [dict size $batch] $undone [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        [dict size $batch] $undone $worst]
+    if {$worst < $setup_floor} {
+        dict for {inst swap} $batch {
+            set name [get_full_name $inst]
+            if {[dict exists $swapped $name] && [dict get $swapped $name] eq [lindex $swap 1]} {
+                replace_cell $inst [lindex $swap 0]
+                if {[dict get $original $name] eq [lindex $swap 0]} {
+                    dict unset swapped $name
+                } else {
+                    dict set swapped $name [lindex $swap 0]
+                }
+            }
+        }
+        read_routed_parasitics 8_eco
+        puts [format "lp_vt_swap: round from %d ps undone whole, setup %.1f ps" $threshold \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        break
+    }
 }
 
 set file [open $build_dir/reports/8_vt_swaps.txt w]

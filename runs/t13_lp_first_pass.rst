@@ -82,6 +82,47 @@ simulation passed through all eight chains of the reordered netlist
 within a leaf and 929 across. In trial A the hold repair of the clock-tree
 stage inserted 1,782 buffers, where 1.0's inserted 3,888.
 
+Clock tree and global route of trial D
+--------------------------------------
+
+With the chains cut by leaf, the clock-tree stage's hold repair inserted
+2,513 buffers (1.0: 3,888) and left setup at +18.3 ps. The insertion delay
+on the stage's estimates is 262.3 to 340.7 ps at SS (flops) and 315.2 to
+337.9 ps (SRAMs), so every sink is within the cap (``scripts/clock_insertion.tcl``
+PASS). Global route had no overflow (23.0% of the resources used, 42.2% on
+M2), and its repair left setup at +9.5 ps and TNS 0 at SS, with 371 buffers,
+2,966 cells moved to a faster flavour and 43 hold buffers.
+
+The CI run in a clean clone of ``eedb933`` rebuilt the synthesis, floorplan,
+scan and global placement databases bit for bit (MD5 equal to T13's).
+
+Leakage swaps, tried on 1.0's routed database
+---------------------------------------------
+
+``flow/lp_vt_swap.tcl`` was first run on a copy of T12's 1.0 ECO database
+(``8_eco``, with its SPEF), at 3 threads in 23 minutes. It moved logic,
+buffers and hold cells off the clock network to their next slower flavour
+in rounds from 400 ps of setup slack down to 60 ps, and undid a swap where
+the cell's slack fell under 20 ps or its output slew over 288 ps:
+
+========= ====== ====== ============
+From      Swaps  Undone Setup after
+========= ====== ====== ============
+400 ps    20,785 33     +19.1 ps
+250 ps    16,934 43     +20.3 ps
+160 ps    14,088 90     +20.9 ps
+110 ps    12,743 365    +20.0 ps
+80 ps     6,781  633    +14.6 ps
+60 ps     3,205  815    +15.2 ps
+========= ====== ====== ============
+
+71,185 cells stayed swapped, which leaves 75,783 RVT, 26,312 LVT (flops,
+clock cells and gates among them) and 1,521 SLVT cells, and setup at SS
+went from +18.7 to +15.2 ps, because a swapped cell's input load slows the
+other paths through its driver. ``scripts/leakage_ss.tcl`` then read 1.2783
+mW at SS against 1.8875 mW for 1.1, 32% less, with the SRAMs' 0.6445 mW
+unchanged.
+
 Not yet done
 ------------
 
