@@ -118,29 +118,29 @@ same. The last column gives release 1.1 from T11 and its sign-off run SR7
 T12's 1.1 database is T11's bit for bit, and its sign-off run SR9 and own
 checks gave the same figures.
 
-| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) |
-|---|---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) |
-| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT |
-| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles |
-| Round units | 2 or 3 | 2 | T1 | 2 |
-| Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run | at most 4 cycles |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) |
-| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) |
-| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) |
-| Utilization at floorplan | 53% | 53.0% | T10, floorplan check | unchanged (frozen) |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation |
-| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged |
-| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) |
-| Router markers | none | 0 on the final database | SR6 | 0 |
-| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed |
-| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check | unchanged (frozen placement) |
-| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench | the same sweeps on the patched bench |
+| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 so far (T13, not signed off) |
+|---|---|---|---|---|---|
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | +9.5 ps at global route (flow estimate), not yet read on an extracted route |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | not yet read; 2,513 hold buffers at the clock-tree stage (1.0: 3,888) and 43 at global route |
+| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS | not yet read |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles | 1,799 cycles (bench on the patched RTL) |
+| Round units | 2 or 3 | 2 | T1 | 2 | 2 |
+| Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run | at most 4 cycles | at most 4 cycles (bench) |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | not yet read |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF | 262.3 to 340.7 ps at SS on the clock-tree stage's estimates (1.0's same stage: 256.9 to 299.5) |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) | 84,194 placed (77,343 at synthesis) |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) | 0.8% at placement |
+| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) | 1.1's, from its pin DEF |
+| Utilization at floorplan | 53% | 53.0% | T10, floorplan check | unchanged (frozen) | 51.2% |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf after the tree (11,663 of 12,592 links within a leaf) |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged | M2 to M7 at global route, no overflow |
+| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates | not yet read |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | not yet read; goal 66.0 mW from the breakdown of 1.1 |
+| Router markers | none | 0 on the final database | SR6 | 0 | not yet routed |
+| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) | not yet read |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed | not yet read |
+| Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check | unchanged (frozen placement) | counter bank at 1.1's origin, ICRC bank at 1.1's place by the same rule |
+| Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench | the same sweeps on the patched bench | the patched bench, as 1.1 |
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
