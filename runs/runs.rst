@@ -47,6 +47,9 @@ T11   (working) final    +11.4    0         +4.1   n/a      0      19,615    98,
 T12   568f403   final    +18.7    0         +4.1   n/a      0      19,606    98,139
 T12   568f403   ack      +11.4    0         +4.1   n/a      0      19,615    98,231
 T13   (working) place    -8.5     -0.027    n/a    n/a      n/a    18,061    84,194
+T13   (working) cts      +18.3    0         n/a    n/a      n/a    n/a       n/a
+T13   (working) grt      +9.5     0         n/a    0        n/a    18,794    n/a
+T13   (working) route    +28.3    0         +1.4   n/a      0      18,794    n/a
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell

@@ -96,6 +96,37 @@ M2), and its repair left setup at +9.5 ps and TNS 0 at SS, with 371 buffers,
 The CI run in a clean clone of ``eedb933`` rebuilt the synthesis, floorplan,
 scan and global placement databases bit for bit (MD5 equal to T13's).
 
+Detailed route of trial D
+-------------------------
+
+The detailed route (12 threads, 1 h 52 min) ended with no violation after
+its optimization passes (26,445, 3,689, 2,724 and then 6 before 0). On the
+route stage's own extraction, setup at SS is +28.3 ps with TNS 0, and the
+worst hold slack over the loaded corners is +1.44 ps, before 1.0's timing
+ECO, which T13 has not run yet. Design area is 18,794 um2 (1.0 at route:
+19,458).
+
+Power of the routed database
+----------------------------
+
+``signoff run --only power`` on a copy of the configuration that names the
+detailed route's database (``7_route``, before ECO, leakage swaps and
+fill) passed in 734 s at 12 jobs. The figures, in mW, against 1.1's SR9:
+
+============= ====== =====
+Figure        1.1    T13
+============= ====== =====
+power         72.27  64.83
+clock         11.65  9.01
+sequential    15.40  10.88
+combinational 17.68  17.40
+macro         27.54  27.54
+leakage       0.81   0.80
+============= ====== =====
+
+That is under the goal of 66.0 mW and the plan's aim of 65.0 mW, on a
+database that is not final, so it is not a sign-off figure.
+
 Leakage swaps, tried on 1.0's routed database
 ---------------------------------------------
 
@@ -130,4 +161,6 @@ Downsizing at the clock-tree stage with ``repair_timing -recover_power
 100`` had not finished its first iteration after 10 minutes on 85,000
 cells, a slowness that OpenROAD's issue tracker also reports, so it was
 stopped and T13 has no downsizing. The stages from the clock tree of trial
-D on are in the runs table once they have run.
+D on are in the runs table as far as they ran. The ECO, the leakage swaps
+on 1.2, fill, views, the power of a routed 1.2 database and every sign-off
+check past the early one had not run when T13 stopped.

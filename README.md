@@ -120,8 +120,8 @@ checks gave the same figures.
 
 | Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 so far (T13, not signed off) |
 |---|---|---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | +9.5 ps at global route (flow estimate), not yet read on an extracted route |
-| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | not yet read; 2,513 hold buffers at the clock-tree stage (1.0: 3,888) and 43 at global route |
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | +28.3 ps at SS on the detailed route's own extraction (+9.5 at global route); not yet signed off |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | +1.4 ps at the detailed route before the ECO; 2,513 hold buffers at the clock-tree stage (1.0: 3,888) and 43 at global route |
 | Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS | not yet read |
 | Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles | 1,799 cycles (bench on the patched RTL) |
 | Round units | 2 or 3 | 2 | T1 | 2 | 2 |
@@ -135,8 +135,8 @@ checks gave the same figures.
 | Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf after the tree (11,663 of 12,592 links within a leaf) |
 | Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged | M2 to M7 at global route, no overflow |
 | Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates | not yet read |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | not yet read; goal 66.0 mW from the breakdown of 1.1 |
-| Router markers | none | 0 on the final database | SR6 | 0 | not yet routed |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | 64.83 mW in the workload run at TT on the routed database before its ECO (`--only power`; clock 9.01, sequential 10.88, combinational 17.40, macro 27.54 mW, against 11.65, 15.40, 17.68 and 27.54 for 1.1); goal 66.0 mW |
+| Router markers | none | 0 on the final database | SR6 | 0 | 0 after the detailed route |
 | DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) | not yet read |
 | LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed | not yet read |
 | Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check | unchanged (frozen placement) | counter bank at 1.1's origin, ICRC bank at 1.1's place by the same rule |
