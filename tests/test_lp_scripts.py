@@ -40,3 +40,22 @@ def test_scan_shift_fails_with_a_gate_test_input_cut(tmp_path):
     assert code == 1
     assert "tied SE of clock gate clock_gate low" in output
     assert "FAIL chain 2" in output
+
+
+def test_lib_arcs_fails_on_a_table_without_values():
+    code, output = run(["scripts/lib_arcs.py", os.path.join(CASES, "arc_without_values.lib")])
+    assert code == 1
+    assert "table rise_constraint without values" in output
+
+
+def test_lib_arcs_fails_on_views_with_different_arcs():
+    code, output = run(["scripts/lib_arcs.py", "views/sopot_tse_ack/sopot_tse_ss.lib",
+                        "--before", os.path.join(CASES, "arc_without_values.lib")])
+    assert code == 1
+
+
+def test_lib_arcs_reads_the_committed_views():
+    code, output = run(["scripts/lib_arcs.py", "views/sopot_tse_ack/sopot_tse_ss.lib",
+                        "--before", "views/sopot_tse_ss.lib"])
+    assert code == 0, output
+    assert "payload" in output and "clk tree_max" in output
