@@ -774,13 +774,15 @@ lp-own-checks: $(LP_BUILD)/9_finish.gds lp-views $(ACK_BUILD)/design.json
 	[ $$status = 0 ] && echo "1.2 own checks passed" || { echo "1.2 own checks failed, see above"; exit 1; }
 
 # Sign-off of the newest release, 1.2, from a clean checkout: its flow to
-# GDS, its views, the sign-off command and every own check, side by side
+# GDS, its views, the sign-off command and every own check, side by side,
+# after the check that the 1.0 and 1.1 build inputs are 568f403's
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff signoff-lp signoff-lp-own
 
 signoff:
 	@mkdir -p $(LP_BUILD)/reports
-	@status=0; $(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lp signoff-lp-own || status=1; \
+	@status=0; $(MAKE) --no-print-directory earlier-inputs || status=1; \
+		$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lp signoff-lp-own || status=1; \
 		cat $(LP_BUILD)/reports/own_checks.txt; exit $$status
 
 signoff-lp: $(LP_BUILD)/9_finish.gds lp-views
@@ -801,6 +803,30 @@ lp-floorplan-check: $(LP_BUILD)/4_gpl.odb
 
 lp-signoff-early: $(LP_BUILD)/4_gpl.odb
 	signoff run $(LP_CONFIG) --early $(LP_BUILD)/4_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/lp_early
+
+# The inputs of the 1.0 and 1.1 builds against 568f403, where T12 built both
+# releases: every file that a 1.0 or 1.1 stage stamp hashes (read from
+# make's own rule database), every file of 1.1's copied tree, and the patch.
+# It fails if the list is short, which would mean the rules were not read,
+# or if any of those files differs from that commit.
+EARLIER_COMMIT := 568f403
+EARLIER_MIN_FILES := 60
+
+.PHONY: earlier-inputs
+
+earlier-inputs:
+	@rules=$$($(MAKE) --no-print-directory -pnq -f $(firstword $(MAKEFILE_LIST)) 2>/dev/null \
+		| grep -E '^($(BUILD)|$(ACK_BUILD))/stamps/[a-z_]+\.inputs:' | sed 's/|.*//; s/^[^:]*://' | tr ' ' '\n' \
+		| grep -E '^[a-z][A-Za-z0-9_./-]*\.[a-z]+$$' | grep -v '^build/' | sort -u); \
+	tree=$$(grep -v '^#' $(ACK_FILES)); \
+	files=$$(printf '%s\n' $$rules $$tree eco/ack_interval.patch | sort -u); \
+	count=$$(printf '%s\n' $$files | wc -l); \
+	missing=$$(for f in $$files; do [ -f "$$f" ] || echo "$$f"; done); \
+	[ -z "$$missing" ] || { echo "earlier-inputs: FAIL missing: $$missing"; exit 1; }; \
+	[ $$count -ge $(EARLIER_MIN_FILES) ] || { echo "earlier-inputs: FAIL only $$count files read from the rules"; exit 1; }; \
+	git diff --stat --exit-code $(EARLIER_COMMIT) -- $$files \
+		|| { echo "earlier-inputs: FAIL the files above differ from $(EARLIER_COMMIT)"; exit 1; }; \
+	echo "earlier-inputs: $$count input files of the 1.0 and 1.1 builds, none differs from $(EARLIER_COMMIT)"
 
 # Picture of 1.2 with its synthesis clock gates marked
 .PHONY: lp-picture

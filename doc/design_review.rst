@@ -259,11 +259,14 @@ go, in how the power goal was set, and in keeping the earlier builds intact.
        to 375 ps against the 350 ps cap, and such a gate sees the clock
        levels before its flops.
      - high
-     - Only registers on a unit's own free clock are gated. Each gate is
-       copied by location so that it drives one leaf cluster of at most 20
-       flops, in place of a leaf buffer.
-     - the insertion-delay own check at SS, TT and FF; clock gating
-       checks in the 1.2 sign-off run
+     - Only registers on a unit's own free clock are gated. The plan
+       copied each gate by location to drive one leaf cluster of at most 20
+       flops; T13 tried that (trials A to C in its record) and it missed
+       the cap by up to 65 ps, so as built each of the 34 synthesis gates
+       stays whole and gets a clock tree of its own under it (trial D,
+       262 to 341 ps at SS at the clock-tree stage).
+     - T13's clock-tree trials; the insertion-delay own check at SS, TT
+       and FF and the clock gating checks of the 1.2 sign-off run
    * - P2
      - A goal of 65.0 mW fixed ahead of the breakdown needs 7.27 mW from
        clock gating alone, because leakage at TT is under 1 mW and the hold
