@@ -740,7 +740,8 @@ endif
 
 # Own checks on 1.2's final database
 # The 1.0 check rules run with BUILD set to 1.2's folder. The scan shift must
-# fail with one synthesis gate's test input tied low. The leakage at SS must
+# fail with one synthesis gate's test input tied low, by a chain that does
+# not shift, not by a chain that cannot be traced. The leakage at SS must
 # be 30% under 1.1's 1.8875 mW, and a small block over a lower bar must fail.
 LP_LEAKAGE_MAX_MW := 1.321
 LP_CUT_GATE := u_req_intake.clock_gate_3
@@ -751,7 +752,10 @@ lp-own-checks: $(LP_BUILD)/9_finish.gds lp-views $(ACK_BUILD)/design.json
 	$(PYTHON) scripts/scan_shift_sim.py $(LP_BUILD)/9_finish.odb --work $(LP_BUILD)/scan_sim_cut \
 		--cut-gate $(LP_CUT_GATE) > $(LP_BUILD)/reports/scan_sim_cut.txt 2>&1 \
 		&& { echo "scan shift with $(LP_CUT_GATE) cut passed, so the check cannot see a gate"; status=1; } \
-		|| grep -E "^FAIL|scan_shift_sim" $(LP_BUILD)/reports/scan_sim_cut.txt | head -3; \
+		|| { grep -q "pattern never comes out" $(LP_BUILD)/reports/scan_sim_cut.txt \
+			&& ! grep -q "on no chain" $(LP_BUILD)/reports/scan_sim_cut.txt \
+			&& grep -E "^FAIL|scan_shift_sim" $(LP_BUILD)/reports/scan_sim_cut.txt | head -3; } \
+		|| { echo "scan shift with $(LP_CUT_GATE) cut did not fail by its shift, see reports/scan_sim_cut.txt"; status=1; }; \
 	LEAK_NETLIST=tests/cases/leakage/small_block.v LEAK_TOP=small_block LEAK_MAX_MW=0.1 BUILD_DIR=$(abspath $(LP_BUILD)) \
 		$(OPENROAD) -no_init -exit scripts/leakage_ss.tcl > $(LP_BUILD)/reports/leakage_bad.txt 2>&1 \
 		&& { echo "leakage over its bar passed"; status=1; } || grep "leakage_ss: FAIL" $(LP_BUILD)/reports/leakage_bad.txt; \

@@ -526,6 +526,7 @@ def scan_shift(args, work):
     if args.cut_gate:
         design = cut_gate(netlist, args.cut_gate, work)
         netlist = Netlist(design, args.top)
+        chains, owner = trace_chains(Graph(netlist, directions), CHAINS)
 
     # Structure
     failures = 0

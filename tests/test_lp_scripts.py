@@ -40,6 +40,10 @@ def test_scan_shift_fails_with_a_gate_test_input_cut(tmp_path):
     assert code == 1
     assert "tied SE of clock gate clock_gate low" in output
     assert "FAIL chain 2" in output
+    assert "pattern never comes out" in output
+    # The cut is a shift failure, not a structural one: the chains are traced
+    # again on the cut netlist
+    assert "on no chain" not in output
 
 
 def test_lib_arcs_fails_on_a_table_without_values():
