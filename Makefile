@@ -837,6 +837,10 @@ earlier-inputs:
 
 lp-picture: $(LP_BUILD)/reports/lp_routed.png
 
-$(LP_BUILD)/reports/lp_routed.png: $(STAMPS)/picture.inputs $(LP_BUILD)/9_finish.gds
+$(LP_STAMPS)/picture.inputs: flow/lp_picture.py flow/block_picture.py FORCE
+	+$(shell $(PYTHON) scripts/stage_inputs.py $@ $(filter-out FORCE,$^) || echo exit 1)
+
+$(LP_BUILD)/reports/lp_routed.png: $(LP_STAMPS)/picture.inputs $(LP_BUILD)/9_finish.gds
 	grep -oE '^ *- [^ ]*clock_gate_[0-9]+ ICG' $(LP_BUILD)/9_finish.def | awk '{print $$2}' > $(LP_BUILD)/reports/lp_gates.txt
-	$(PYTHON_EXE) flow/block_picture.py $(LP_BUILD)/9_finish.def $@ --mark $(LP_BUILD)/reports/lp_gates.txt
+	@[ $$(wc -l < $(LP_BUILD)/reports/lp_gates.txt) -gt 0 ] || { echo "lp-picture: no clock gate found in the DEF"; exit 1; }
+	$(PYTHON_EXE) flow/lp_picture.py $(LP_BUILD)/9_finish.def $@ --mark $(LP_BUILD)/reports/lp_gates.txt
