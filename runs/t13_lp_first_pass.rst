@@ -154,13 +154,56 @@ other paths through its driver. ``scripts/leakage_ss.tcl`` then read 1.2783
 mW at SS against 1.8875 mW for 1.1, 32% less, with the SRAMs' 0.6445 mW
 unchanged.
 
-Not yet done
-------------
+Downsizing
+----------
 
 Downsizing at the clock-tree stage with ``repair_timing -recover_power
 100`` had not finished its first iteration after 10 minutes on 85,000
 cells, a slowness that OpenROAD's issue tracker also reports, so it was
-stopped and T13 has no downsizing. The stages from the clock tree of trial
-D on are in the runs table as far as they ran. The ECO, the leakage swaps
-on 1.2, fill, views, the power of a routed 1.2 database and every sign-off
-check past the early one had not run when T13 stopped.
+stopped and T13 has no downsizing.
+
+Later stages on a preview
+-------------------------
+
+1.0's timing ECO was started on T13's routed database at 3 threads beside
+T14's flow. Its placement part made 67 threshold-voltage swaps, one hold
+buffer (hold at FF had been -5.6 ps on ``u_req_intake.packets_for_mtu_q[3][12]``'s
+scan input), 8 slew buffers on 7 nets and one upsize, so 18 nets changed.
+Its route session had reached 20% of the first pass at 22 GB after 16
+minutes, while T14's detailed route was about to start and needs 32 GB of
+the machine's 47, so it was stopped. T14 runs the ECO at 12 threads.
+
+To try the stages after the ECO before T14 reaches them, the routed
+database and its SPEF were copied into a scratch folder as the ECO's
+output (``build/lp_preview``, not a sign-off database) and ``make lp-vt
+lp-finish lp-views lp-own-checks`` ran there at 3 threads:
+
+* ``flow/lp_vt_swap.tcl`` swapped 64,036 of 74,759 candidate cells in 12
+  minutes (rounds from 400 ps: 17,777, 14,592, 13,966, 11,999, 6,063 and
+  2,458 swaps, 1,553 undone), and setup at SS went from +8.4 to +9.4 ps on
+  the routed SPEF. The final netlist is 1.3% SLVT (1,125 cells).
+* Fill, GDS and the three views were written without error.
+* Every own check passed: insertion delay 245.3 to 328.2 ps at SS, 185.9
+  to 255.6 at TT and 153.5 to 219.2 at FF (flops and SRAMs); context-file
+  ports +20.0 ps or more at SS; scan shift through all eight chains; leakage
+  at SS 1.2774 mW against the bar of 1.321 (32.3% under 1.1's 1.8875);
+  four-state reset; floorplan (51.2%, chains of 1,575 or 1,576 flops); and
+  the views against the floorplan, the ports table and each other (FF
+  clock-to-output 0.47 to 0.63 of SS).
+
+The bad case of the scan check, the shift with ``u_req_intake.clock_gate_3``'s
+test input tied low, failed as it must, but its report also said that all
+12,601 scan flops were on no chain: the script traced the chains on the
+netlist before the cut and looked the flops up in the netlist after it. So
+the case failed by structure as well as by shift, and would have failed with
+a cut that changed nothing. ``scripts/scan_shift_sim.py`` now traces the
+chains again on the cut netlist, ``make lp-own-checks`` asks the case to
+fail by a chain whose pattern never comes out and by nothing else, and the
+test of the case fails on the old script. Run again on the preview, the
+case failed on chains 0 to 3 and the
+other four shifted, with no structural failure.
+
+``make lp-picture`` on the preview marked the 34 gates in 1.1's ECO red,
+which reads as egress; ``flow/lp_picture.py`` now draws them in black under
+a legend of their own, without changing ``flow/block_picture.py``, which the
+1.0 and 1.1 pictures read.
