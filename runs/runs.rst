@@ -50,12 +50,23 @@ T13   (working) place    -8.5     -0.027    n/a    n/a      n/a    18,061    84,
 T13   (working) cts      +18.3    0         n/a    n/a      n/a    n/a       n/a
 T13   (working) grt      +9.5     0         n/a    0        n/a    18,794    n/a
 T13   (working) route    +28.3    0         +1.4   n/a      0      18,794    n/a
+T13   (working) eco      stopped  n/a       n/a    n/a      n/a    n/a       n/a
+T13p  (scratch) vt       +9.4     0         n/a    n/a      0      18,794    88,676
+T14   7945b97   route    +28.3    0         +1.4   n/a      0      18,794    n/a
+T14   7945b97   eco      stopped  n/a       n/a    n/a      n/a    n/a       n/a
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
 count and area are the synthesized netlist's. T2 and T2b ran on an
 uncommitted RTL state, as their records say. T2b's hold figure is the worst
 hold slack at FF before hold repair.
+
+T13's ECO row was stopped for memory in its route session. T13p is T13's
+routed database copied as the ECO's output into a scratch folder, with the
+leakage swaps, fill, views and own checks run on it; its WNS is the swap
+stage's on the routed SPEF and its cells are the final netlist's without
+fill and taps. T14's rows are bit for bit T13's up to the detailed route,
+and its ECO route stopped twice on DRT-1231.
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of
@@ -104,7 +115,10 @@ Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
 :doc:`t9_closing` (with the ECO trials and SR5), :doc:`t10_closing` (the
 closing run with SR6, the release run SR6r and the bench build time),
 :doc:`t11_ack_eco` (the 1.1 ECO with SR7), :doc:`t12_closing` (the closing
-run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r).
+run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r),
+:doc:`t13_lp_first_pass` (release 1.2's first pass, with the preview
+T13p), :doc:`t14_lp_full_pass` (release 1.2 from a clean clone, up to its
+ECO route).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of

@@ -1,0 +1,67 @@
+T14: release 1.2 from a clean clone, up to the ECO route
+======================================================
+
+T14 is ``make signoff THREADS=12`` in a clean clone of ``7945b97`` with an
+empty build folder, started at 14:16 on this machine. It was run to write
+the 1.2 views at one pinned thread count from an empty folder, so that the
+committed views are the ones a closing run rebuilds. It could not be a
+closing run itself, because no 1.2 views were committed, so its ``rebuilt``
+check would fail. A few commits were pulled into the clone while it ran
+(the scan-cut check, the picture script); none of them is an input of a
+stage that had not yet run, except the own checks, which it did not reach.
+
+Stages
+------
+
+========================= ======== ==============================================
+Stage                     Ended    Note
+========================= ======== ==============================================
+synthesis                 14:19    ``1_synth.v`` bit for bit T13's
+floorplan, scan           14:21,   bit for bit T13's (T13 ran them at 8 threads)
+                          14:24
+global placement, place   14:38,   bit for bit T13's (8 threads there)
+                          14:44
+clock tree, global route  14:53,   bit for bit T13's (12 threads in both)
+                          15:07
+detailed route            16:51    1 h 44 min, bit for bit T13's (0 markers)
+ECO, placement part       17:02    67 swaps, 1 hold buffer, 8 slew buffers, one
+                                   upsize; 18 nets changed
+ECO route, attempt 1      17:56    stopped on DRT-1231 at the SI pin of
+                                   ``u_segmenter.header_beats[44]``
+ECO route, attempt 2      18:54    the 4 nets of that flop routed again; stopped
+                                   on DRT-1231 at the SI pins of
+                                   ``u_qp_tables.u_key_hi_sram.rdata[38]`` and
+                                   ``u_ghash.ct_mem[6][100]``
+ECO route, attempt 3      running  with 12 nets routed again; not finished when
+                                   this record was written
+========================= ======== ==============================================
+
+So every 1.2 database up to the detailed route rebuilds bit for bit from an
+empty folder at 12 threads, and T13's databases, built at 8 threads up to
+placement, are the same: the thread count does not move those stages.
+
+The ECO route
+-------------
+
+1.0's ECO route reroutes the changed nets in a fresh session per attempt
+and, when the router stops on DRT-1231 (a pin without an access point),
+routes that cell's nets again in the next attempt; the fourth attempt is a
+full reroute. In T12, 1.0's ECO changed no net, and 1.1's first attempt, seeded with
+the four nets of T11's stop, routed clean. On 1.2 each attempt took about an hour at 12 threads and 31 GB, and its
+first optimization pass left 426 and 454 markers for 18 changed nets (T12's
+1.1 ECO route: 1,144 for 237 changed nets, then 121). Every pin named so far is the scan input of a flop
+far from the changed cells, and 1.2 is the only release whose chains were
+cut again after the clock tree (``flow/lp_scan_order.tcl``), which rewires
+those scan inputs after placement. That is a lead, not a traced cause.
+
+What this leaves
+----------------
+
+The 1.2 stages after the ECO route (threshold-voltage swaps, fill, views)
+and every own check ran on a preview of T13's routed database without the
+ECO (T13's record): they passed, with the leakage at SS 1.2774 mW against
+the bar of 1.321. The sign-off command has not run on a final 1.2 database.
+No 1.2 views are committed, because the ECO route has not produced the
+database they come from. Before the next closing run, the ECO route of 1.2
+must route in one attempt or the cause of the stops must be found; the
+lead above is where to start.

@@ -92,8 +92,23 @@ workload, the gated groups' clock draws 8.29 mW of it and their idle
 fractions give an estimated 7.68 mW back, so `signoff/sopot_tse_lp.toml`
 asks for at most 66.0 mW, with cell area and cell count at most 1.1's and
 the leakage at SS (an own check) 30% under 1.1's 1.8875 mW. The first pass
-is T13 ([runs/t13_lp_first_pass.rst](runs/t13_lp_first_pass.rst)). No 1.2
-database has been signed off yet, and 1.2 has no release.
+is T13 ([runs/t13_lp_first_pass.rst](runs/t13_lp_first_pass.rst)): routed
+with no marker, setup +28.3 ps at SS, and 64.83 mW in the workload on the
+routed database before the ECO (`signoff run --only power`). On a preview of
+that database without the ECO (T13p), the leakage swaps, fill, views and
+every own check ran and passed, with the leakage at SS 32.3% under 1.1's.
+T14, `make signoff THREADS=12` from an empty build folder
+([runs/t14_lp_full_pass.rst](runs/t14_lp_full_pass.rst)), rebuilt every 1.2
+database up to the detailed route bit for bit, and then 1.0's ECO route
+stopped twice on DRT-1231 (a scan input without an access point) in its
+hour-long attempts. No 1.2 database has been signed off, no 1.2 views are
+committed, and 1.2 has no release.
+
+![Release 1.2 preview with its clock gates](runs/lp_routed.png)
+
+The picture is the T13p preview (T13's routed database with the leakage
+swaps and fill, without the ECO's 9 cells), drawn by `make lp-picture`,
+with the 34 synthesis clock gates in black.
 
 The 1.0 and 1.1 builds read none of 1.2's files: 1.2's settings are in
 `flow/lp_setup.tcl`, its scripts are named `lp_*`, and 1.1's patched tree is
@@ -118,7 +133,7 @@ same. The last column gives release 1.1 from T11 and its sign-off run SR7
 T12's 1.1 database is T11's bit for bit, and its sign-off run SR9 and own
 checks gave the same figures.
 
-| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 so far (T13, not signed off) |
+| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 so far (T13, T13p preview and T14; not signed off) |
 |---|---|---|---|---|---|
 | Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | +28.3 ps at SS on the detailed route's own extraction (+9.5 at global route); not yet signed off |
 | Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | +1.4 ps at the detailed route before the ECO; 2,513 hold buffers at the clock-tree stage (1.0: 3,888) and 43 at global route |
@@ -126,16 +141,16 @@ checks gave the same figures.
 | Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles | 1,799 cycles (bench on the patched RTL) |
 | Round units | 2 or 3 | 2 | T1 | 2 | 2 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run | at most 4 cycles | at most 4 cycles (bench) |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | not yet read |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF | 262.3 to 340.7 ps at SS on the clock-tree stage's estimates (1.0's same stage: 256.9 to 299.5) |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) | 84,194 placed (77,343 at synthesis) |
-| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) | 0.8% at placement |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | every port +20.0 ps or more on the T13p preview (W2 +20.0, W0 +20.1, R3 +20.2) |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF | 245.3 to 328.2 ps at SS, 185.9 to 255.6 at TT, 153.5 to 219.2 at FF on the T13p preview without the ECO (own check); 262.3 to 340.7 ps at SS on the clock-tree stage's estimates |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) | 84,194 placed (77,343 at synthesis), 88,676 in the T13p preview without the ECO's 9 cells |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) | 1.3% on the T13p preview after the leakage swaps (LVT 20,671, RVT 66,880, SLVT 1,125), 0.8% at placement |
 | Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) | 1.1's, from its pin DEF |
 | Utilization at floorplan | 53% | 53.0% | T10, floorplan check | unchanged (frozen) | 51.2% |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf after the tree (11,663 of 12,592 links within a leaf) |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf after the tree (11,663 of 12,592 links within a leaf), each shifted through in simulation of the T13p preview; with `u_req_intake.clock_gate_3`'s test input cut, chains 0 to 3 fail and the other four shift |
 | Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged | M2 to M7 at global route, no overflow |
 | Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates | not yet read |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | 64.83 mW in the workload run at TT on the routed database before its ECO (`--only power`; clock 9.01, sequential 10.88, combinational 17.40, macro 27.54 mW, against 11.65, 15.40, 17.68 and 27.54 for 1.1); goal 66.0 mW |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | 64.83 mW in the workload run at TT on the routed database before its ECO (`--only power`; clock 9.01, sequential 10.88, combinational 17.40, macro 27.54 mW, against 11.65, 15.40, 17.68 and 27.54 for 1.1); goal 66.0 mW. Leakage at SS 100 C 1.2774 mW on the T13p preview after the leakage swaps, against 1.1's 1.8875 (32.3% less; own check, bar 1.321) |
 | Router markers | none | 0 on the final database | SR6 | 0 | 0 after the detailed route |
 | DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) | not yet read |
 | LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed | not yet read |
