@@ -53,7 +53,7 @@ T13   (working) route    +28.3    0         +1.4   n/a      0      18,794    n/a
 T13   (working) eco      stopped  n/a       n/a    n/a      n/a    n/a       n/a
 T13p  (scratch) vt       +9.4     0         n/a    n/a      0      18,794    88,676
 T14   7945b97   route    +28.3    0         +1.4   n/a      0      18,794    n/a
-T14   7945b97   eco      stopped  n/a       n/a    n/a      n/a    n/a       n/a
+T14   7945b97   eco      +11.8    0         -25.1  n/a      0      n/a       n/a
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -66,7 +66,9 @@ routed database copied as the ECO's output into a scratch folder, with the
 leakage swaps, fill, views and own checks run on it; its WNS is the swap
 stage's on the routed SPEF and its cells are the final netlist's without
 fill and taps. T14's rows are bit for bit T13's up to the detailed route,
-and its ECO route stopped twice on DRT-1231.
+and its ECO route stopped twice on DRT-1231 and routed clean in the third
+attempt; the ECO row's hold is the ECO route's own reading at FF, with scan
+enable free.
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of

@@ -1,5 +1,5 @@
-T14: release 1.2 from a clean clone, up to the ECO route
-======================================================
+T14: release 1.2 from a clean clone
+===================================
 
 T14 is ``make signoff THREADS=12`` in a clean clone of ``7945b97`` with an
 empty build folder, started at 14:16 on this machine. It was run to write
@@ -32,8 +32,10 @@ ECO route, attempt 2      18:54    the 4 nets of that flop routed again; stopped
                                    on DRT-1231 at the SI pins of
                                    ``u_qp_tables.u_key_hi_sram.rdata[38]`` and
                                    ``u_ghash.ct_mem[6][100]``
-ECO route, attempt 3      running  with 12 nets routed again; not finished when
-                                   this record was written
+ECO route, attempt 3      19:53    with 12 nets routed again: 0 markers; its passes
+                                   left 485, 300, 275, 4, 0; setup
+                                   +11.8 ps at SS, hold -25.1 ps at FF (below)
+leakage swaps             running  from +14.8 ps at SS
 ========================= ======== ==============================================
 
 So every 1.2 database up to the detailed route rebuilds bit for bit from an
@@ -57,14 +59,33 @@ only release whose chains were cut again after the clock tree
 (``flow/lp_scan_order.tcl``), which rewires those scan inputs after
 placement. That is a lead, not a traced cause.
 
+The 12 nets, in the order the attempts wrote them, are now in
+``eco/lp_route_extra_nets.txt`` and seed 1.2's ECO route, so a later run's
+first attempt is T14's third, as 1.1's ECO route is seeded with T11's stop.
+The cause of the stops is not found.
+
+Hold after the ECO
+------------------
+
+The ECO route's own reading of its database (``reports/8_eco_timing.txt``:
+the ECO's SPEF, the function SDC with scan enable free, both corners) gives
+setup +11.8 ps at SS and hold -25.1 ps at FF, on the scan link from
+``u_req_intake.msg_esn[19]`` to ``u_qp_tables.u_esn_sram.rdata[26]``, a
+flop-to-flop SI link with no cell between and 49 ps of clock skew at FF
+(launch 141.9 ps, capture 191.1). The ECO's placement part, on the same
+database with the route stage's SPEF, read the worst hold as -5.6 ps on
+another SI link and repaired it to +4.0 ps, and the route stage read +1.4 ps.
+Which reading sign-off agrees with is not yet known: the flow does not
+repair hold after the ECO route, and the leakage swaps after it only slow
+data cells, which can only add hold slack. If sign-off's shift mode sees
+the same link, it fails ``slack`` on hold.
+
 What this leaves
 ----------------
 
+The stages after the ECO route had not ended when this record was written.
 The 1.2 stages after the ECO route (threshold-voltage swaps, fill, views)
 and every own check ran on a preview of T13's routed database without the
 ECO (T13's record): they passed, with the leakage at SS 1.2774 mW against
-the bar of 1.321. The sign-off command has not run on a final 1.2 database.
-No 1.2 views are committed, because the ECO route has not produced the
-database they come from. Before the next closing run, the ECO route of 1.2
-must route in one attempt or the cause of the stops must be found; the
-lead above is where to start.
+the bar of 1.321. The sign-off command has not yet run on a final 1.2
+database.

@@ -99,10 +99,12 @@ that database without the ECO (T13p), the leakage swaps, fill, views and
 every own check ran and passed, with the leakage at SS 32.3% under 1.1's.
 T14, `make signoff THREADS=12` from an empty build folder
 ([runs/t14_lp_full_pass.rst](runs/t14_lp_full_pass.rst)), rebuilt every 1.2
-database up to the detailed route bit for bit, and then 1.0's ECO route
-stopped twice on DRT-1231 (a scan input without an access point) in its
-hour-long attempts. No 1.2 database has been signed off, no 1.2 views are
-committed, and 1.2 has no release.
+database up to the detailed route bit for bit; 1.0's ECO route then
+stopped twice on DRT-1231 (a scan input without an access point) in
+hour-long attempts and routed clean in the third, whose 12 extra nets now
+seed the 1.2 ECO route. Its own reading after the route gives hold -25.1
+ps at FF on one scan link, which sign-off has not yet judged. No 1.2
+database has been signed off, and 1.2 has no release.
 
 ![Release 1.2 preview with its clock gates](runs/lp_routed.png)
 
