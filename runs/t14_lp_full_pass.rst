@@ -32,9 +32,9 @@ ECO route, attempt 2      18:54    the 4 nets of that flop routed again; stopped
                                    on DRT-1231 at the SI pins of
                                    ``u_qp_tables.u_key_hi_sram.rdata[38]`` and
                                    ``u_ghash.ct_mem[6][100]``
-ECO route, attempt 3      19:53    with 12 nets routed again: 0 markers; its passes
-                                   left 485, 300, 275, 4, 0; setup
-                                   +11.8 ps at SS, hold -25.1 ps at FF (below)
+ECO route, attempt 3      19:53    12 nets routed again; 0 markers (passes left
+                                   485, 300, 275, 4 and 0); setup +11.8 ps at
+                                   SS, hold -25.1 ps at FF (below)
 leakage swaps             running  from +14.8 ps at SS
 ========================= ======== ==============================================
 
