@@ -48,12 +48,13 @@ The ECO route
 1.0's ECO route reroutes the changed nets in a fresh session per attempt
 and, when the router stops on DRT-1231 (a pin without an access point),
 routes that cell's nets again in the next attempt; the fourth attempt is a
-full reroute. In T12, 1.0's ECO changed no net, and 1.1's first attempt, seeded with
-the four nets of T11's stop, routed clean. On 1.2 each attempt took about an hour at 12 threads and 31 GB, and its
-first optimization pass left 426 and 454 markers for 18 changed nets (T12's
-1.1 ECO route: 1,144 for 237 changed nets, then 121). Every pin named so far is the scan input (SI) of an
-SDFHx1 flop, at 7.7, 1.4 and 8.7 um from the nearest of the 77 cells that
-the ECO added, swapped or resized (read from the instance lists of the
+full reroute. In T12, 1.0's ECO changed no net, and 1.1's first attempt,
+seeded with the four nets of T11's stop, routed clean. On 1.2 each attempt
+took about an hour at 12 threads and 31 GB, and its first optimization pass
+left 426 and 454 markers for 18 changed nets (T12's 1.1 ECO route: 1,144 for
+237 changed nets, then 121). Every pin named so far is the scan input (SI)
+of an SDFHx1 flop, at 7.7, 1.4 and 8.7 um from the nearest of the 77 cells
+that the ECO added, swapped or resized (read from the instance lists of the
 routed and the ECO-placed databases; no existing cell moved). 1.2 is the
 only release whose chains were cut again after the clock tree
 (``flow/lp_scan_order.tcl``), which rewires those scan inputs after
