@@ -68,7 +68,8 @@ stage's on the routed SPEF and its cells are the final netlist's without
 fill and taps. T14's rows are bit for bit T13's up to the detailed route,
 and its ECO route stopped twice on DRT-1231 and routed clean in the third
 attempt; the ECO row's hold is the ECO route's own reading at FF, with scan
-enable free.
+enable free. T14's fill stage then stopped on an overlap that the ECO's
+upsize of one output buffer left.
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of

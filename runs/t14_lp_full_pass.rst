@@ -35,7 +35,9 @@ ECO route, attempt 2      18:54    the 4 nets of that flop routed again; stopped
 ECO route, attempt 3      19:53    12 nets routed again; 0 markers (passes left
                                    485, 300, 275, 4 and 0); setup +11.8 ps at
                                    SS, hold -25.1 ps at FF (below)
-leakage swaps             running  from +14.8 ps at SS
+leakage swaps             20:05    64,041 swaps, setup +14.8 to +15.8 ps at SS
+fill                      20:07    failed: DPL-0033, ``output17537`` overlaps
+                                   ``output17496`` (below)
 ========================= ======== ==============================================
 
 So every 1.2 database up to the detailed route rebuilds bit for bit from an
@@ -81,10 +83,25 @@ repair hold after the ECO route, and the leakage swaps after it only slow
 data cells, which can only add hold slack. If sign-off's shift mode sees
 the same link, it fails ``slack`` on hold.
 
+The fill stage's placement check
+--------------------------------
+
+The fill stage stopped on its placement check: ``output17537``, the output
+buffer of ``egr_tdata[24]``, overlaps its neighbour ``output17496``. The
+ECO's setup repair had sized it up from BUFx2 to BUFx3 (``RSZ-0051``, one
+cell up) to mend the one setup miss on ``egr_tdata[24]``, and the ECO's
+legalisation moved only the 9 cells it added, so the wider cell stayed on
+top of its neighbour. The router then routed it with no marker. In 1.0 and
+1.1 the ECO sized nothing up, which is why their runs never met this. So
+``make signoff`` in T14 ended with make's error after the fill stage, and
+no 1.2 views or sign-off run came out of it. 1.0's ``flow/eco.tcl`` is an
+input of the 1.0 and 1.1 builds and stays as it is; the fix belongs in a
+1.2 step of its own. Such a fix changes the ECO's placement, so the seeded
+nets of ``eco/lp_route_extra_nets.txt`` must be derived again with it.
+
 What this leaves
 ----------------
 
-The stages after the ECO route had not ended when this record was written.
 The 1.2 stages after the ECO route (threshold-voltage swaps, fill, views)
 and every own check ran on a preview of T13's routed database without the
 ECO (T13's record): they passed, with the leakage at SS 1.2774 mW against

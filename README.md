@@ -103,8 +103,10 @@ database up to the detailed route bit for bit; 1.0's ECO route then
 stopped twice on DRT-1231 (a scan input without an access point) in
 hour-long attempts and routed clean in the third, whose 12 extra nets now
 seed the 1.2 ECO route. Its own reading after the route gives hold -25.1
-ps at FF on one scan link, which sign-off has not yet judged. No 1.2
-database has been signed off, and 1.2 has no release.
+ps at FF on one scan link, and the fill stage stopped on an overlap that the
+ECO's upsize of one output buffer (`output17537`, BUFx2 to BUFx3) left,
+since 1.0's ECO legalises only the cells it adds. No 1.2 database has been
+signed off, no 1.2 views are committed, and 1.2 has no release.
 
 ![Release 1.2 preview with its clock gates](runs/lp_routed.png)
 
