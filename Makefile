@@ -647,15 +647,17 @@ $(LP_BUILD)/7_route.odb: $(LP_STAMPS)/route.inputs $(LP_BUILD)/7_grt.odb
 	$(call lp_stage,flow/route.tcl,7_route)
 
 # Timing ECO by 1.0's scripts, one route session an attempt
+# flow/lp_eco.tcl runs 1.0's flow/eco.tcl and lets the cells that its
+# repair sizes up move when it legalises (T14 stopped at fill on one).
 # In T14 the first two attempts stopped on DRT-1231 at scan inputs after
 # about an hour each and named 12 nets, and the third, with them routed
 # again, routed clean. Those nets, in the order the attempts wrote them, are
 # in eco/lp_route_extra_nets.txt and seed the list, so the first attempt
 # here is T14's third, as 1.1's ECO route does with T11's stop.
-$(LP_STAMPS)/eco.inputs: flow/eco.tcl flow/eco_route.tcl $(LP_COMMON) constraints/func.sdc eco/lp_route_extra_nets.txt
+$(LP_STAMPS)/eco.inputs: flow/lp_eco.tcl flow/eco.tcl flow/eco_route.tcl $(LP_COMMON) constraints/func.sdc eco/lp_route_extra_nets.txt
 
 $(LP_BUILD)/8_eco.odb: $(LP_STAMPS)/eco.inputs $(LP_BUILD)/7_route.odb
-	$(call lp_stage,flow/eco.tcl,8_eco)
+	$(call lp_stage,flow/lp_eco.tcl,8_eco)
 	@cp eco/lp_route_extra_nets.txt $(LP_BUILD)/reports/8_eco_extra_nets.txt
 	@for attempt in 1 2 3 4; do \
 		full=; [ $$attempt = 4 ] && full=1; \
