@@ -689,10 +689,16 @@ $(LP_BUILD)/9_finish.odb: $(LP_BUILD)/9_finish.gds ;
 
 endif
 
-# Outline and pins of 1.1's final database, which 1.2 keeps
+# Outline and pins of 1.1's final database, which 1.2 keeps: the pins that
+# 1.2's global placement takes, and the abstract that its sign-off freezes,
+# with the rows (the core area) and the five SRAMs in their places as well.
+# The sign-off's frozen check stops on a start that holds no cell, and reads
+# the core as the die without the rows.
 lp-pin-def: $(ACK_BUILD)/9_finish.gds
 	$(PYTHON) scripts/pin_def.py $(ACK_BUILD)/9_finish.def views/sopot_tse_ack/sopot_tse_pins.def \
 		--source "release 1.1's final database (9_finish.def)"
+	$(PYTHON) scripts/pin_def.py $(ACK_BUILD)/9_finish.def views/sopot_tse_ack/sopot_tse_abstract.def \
+		--source "release 1.1's final database (9_finish.def)" --rows --components "fakeram_*"
 
 # Power breakdown of 1.1, read before 1.2's first placement
 # It reads T12's 1.1 database and the 1.1 sign-off run in $(SIGNOFF_OUT)/ack,

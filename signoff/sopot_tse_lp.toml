@@ -32,10 +32,11 @@ top = "sopot_tse_tb"
 files = ["build/sopot_tse_ack/tree/tb/sopot_tse_tb.sv", "build/sopot_tse_ack/tree/tb/tse_idle_checks.sv"]
 plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=resets +reset=core"]
 
-# The abstract of 1.1: its outline and pins, from its final database
+# The abstract of 1.1: its outline (die and core, from the rows), pins and
+# the five SRAMs in their places, from its final database
 [frozen]
-start = "views/sopot_tse_ack/sopot_tse_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "views/sopot_tse_ack/sopot_tse_abstract.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "1.2 is a drop-in for 1.1, so the chip's floorplan and neighbours see the same block"
 
 # Goals, set from the power breakdown of 1.1 before the first 1.2 placement

@@ -63,3 +63,43 @@ def test_lib_arcs_reads_the_committed_views():
                         "--before", "views/sopot_tse_ss.lib"])
     assert code == 0, output
     assert "payload" in output and "clk tree_max" in output
+
+
+def test_pin_def_keeps_placed_macros(tmp_path):
+    out = tmp_path / "abstract.def"
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "macros.def"), str(out), "--source", "a case",
+                        "--components", "fakeram_256x64"])
+    assert code == 0, output
+    text = out.read_text()
+    assert "COMPONENTS 1 ;" in text and "u_a.u_macro fakeram_256x64 + FIXED ( 1000 2000 ) N ;" in text
+    assert "SDFHx1" not in text and "ROW" not in text and "PINS 1 ;" in text
+
+
+def test_pin_def_keeps_rows(tmp_path):
+    out = tmp_path / "abstract.def"
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "macros.def"), str(out), "--source", "a case",
+                        "--rows"])
+    assert code == 0, output
+    text = out.read_text()
+    assert "ROW ROW_0 asap7sc7p5t 0 0 N DO 10 BY 1 STEP 54 0 ;" in text and "COMPONENTS" not in text
+
+
+def test_pin_def_fails_on_rows_that_are_missing(tmp_path):
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "no_rows.def"), str(tmp_path / "abstract.def"),
+                        "--source", "a bad case", "--rows"])
+    assert code == 1
+    assert "no ROW in" in output
+
+
+def test_pin_def_fails_on_an_unplaced_macro(tmp_path):
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "macros.def"), str(tmp_path / "abstract.def"),
+                        "--source", "a bad case", "--components", "fakeram_*"])
+    assert code == 1
+    assert "component u_b.u_macro is not placed" in output
+
+
+def test_pin_def_fails_on_a_master_with_no_component(tmp_path):
+    code, output = run(["scripts/pin_def.py", os.path.join(CASES, "macros.def"), str(tmp_path / "abstract.def"),
+                        "--source", "a bad case", "--components", "fakeram_256x64", "--components", "fakeram_512*"])
+    assert code == 1
+    assert "no component of fakeram_512*" in output
