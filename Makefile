@@ -604,7 +604,7 @@ $(LP_STAMPS)/scan.inputs: flow/scan.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/gpl.inputs: flow/lp_gpl.tcl flow/stitch.tcl flow/bank_arrays.tcl views/sopot_tse_ack/sopot_tse_pins.def \
 	$(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/place.inputs: flow/place.tcl $(LP_COMMON) constraints/func.sdc
-$(LP_STAMPS)/cts.inputs: flow/lp_cts.tcl flow/lp_scan_order.tcl $(LP_COMMON) constraints/func.sdc
+$(LP_STAMPS)/cts.inputs: flow/lp_cts.tcl flow/lp_cts_leaves.tcl flow/lp_scan_order.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/grt.inputs: flow/grt.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/route.inputs: flow/route.tcl $(LP_COMMON) constraints/func.sdc
 

@@ -40,6 +40,10 @@ if {[info exists ::env(CTS_EXTRA)]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# Leaves of the gated trees near their flops
+source $flow_dir/lp_cts_leaves.tcl
+regroup_gated_leaves
+
 # Root buffers at the clock pin
 # The port's driver is a weak BUFx4, so the buffers that the port feeds are
 # moved next to the pin, and they drive the trunk wire instead of the port.

@@ -152,6 +152,15 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
                 [$latch findITerm D] connect $previous
                 set previous [[$latch findITerm Q] getNet]
                 $latch setLocation {*}[location [lindex $flops end]]
+                # The latch takes the clock leaf of the flop it now sits by,
+                # which is in the same clock: on the leaf it had, T15's latch
+                # sat 190 um from its leaf buffer and saw 196 ps of slew.
+                set pclk_leaf [[[lindex $flops end] findITerm CLK] getNet]
+                if {[clock_source [$latch findITerm CLK]] ne "pclk" || [clock_source [[lindex $flops end] findITerm CLK]] ne "pclk"} {
+                    error "lockup latch and the flop ahead of it are not both on pclk"
+                }
+                [$latch findITerm CLK] disconnect
+                [$latch findITerm CLK] connect $pclk_leaf
                 set previous_leaf ""
             }
             [$inst findITerm SI] connect $previous
