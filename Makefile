@@ -652,13 +652,13 @@ $(LP_BUILD)/7_route.odb: $(LP_STAMPS)/route.inputs $(LP_BUILD)/7_grt.odb
 # In T14 the first two attempts stopped on DRT-1231 at scan inputs after
 # about an hour each and named 12 nets, and the third, with them routed
 # again, routed clean. Those nets, in the order the attempts wrote them, are
-# in eco/lp_route_extra_nets.txt and seed the list, so the first attempt
-# here is T14's third, as 1.1's ECO route does with T11's stop.
+# in eco/lp_route_extra_nets.txt and seed the list (flow/lp_eco.tcl writes
+# those found in the database), so the first attempt here is T14's third,
+# as 1.1's ECO route does with T11's stop.
 $(LP_STAMPS)/eco.inputs: flow/lp_eco.tcl flow/eco.tcl flow/eco_route.tcl $(LP_COMMON) constraints/func.sdc eco/lp_route_extra_nets.txt
 
 $(LP_BUILD)/8_eco.odb: $(LP_STAMPS)/eco.inputs $(LP_BUILD)/7_route.odb
 	$(call lp_stage,flow/lp_eco.tcl,8_eco)
-	@cp eco/lp_route_extra_nets.txt $(LP_BUILD)/reports/8_eco_extra_nets.txt
 	@for attempt in 1 2 3 4; do \
 		full=; [ $$attempt = 4 ] && full=1; \
 		echo "openroad flow/eco_route.tcl (1.2) -> $(LP_LOGS)/8_eco_route_$$attempt.log"; \

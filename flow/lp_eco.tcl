@@ -57,3 +57,26 @@ proc repair_design {args} {
 }
 
 source [file join [file dirname [info script]] eco.tcl]
+
+# Seed of the ECO route
+# The nets in eco/lp_route_extra_nets.txt (the nets of T14's DRT-1231 cells)
+# are routed again in the ECO route's first attempt. A name that a repair
+# step gave (netNNNNN) can belong to no net in a run whose earlier stages
+# differ, and eco_route.tcl stops on a name it can't find, so only the
+# names found are passed on and the others are listed here.
+set seed [open eco/lp_route_extra_nets.txt]
+set names [lsearch -all -inline -not -exact [split [string trim [read $seed]] "\n"] {}]
+close $seed
+set found {}
+set missing {}
+foreach name $names {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+        lappend missing $name
+    } elseif {$name ni $found} {
+        lappend found $name
+    }
+}
+set seed [open $build_dir/reports/8_eco_extra_nets.txt w]
+puts $seed [join $found "\n"]
+close $seed
+puts "lp_eco: [llength $found] seeded nets for the ECO route, [llength $missing] not in this database: [join $missing { }]"
