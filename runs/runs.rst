@@ -54,6 +54,8 @@ T13   (working) eco      stopped  n/a       n/a    n/a      n/a    n/a       n/a
 T13p  (scratch) vt       +9.4     0         n/a    n/a      0      18,794    88,676
 T14   7945b97   route    +28.3    0         +1.4   n/a      0      18,794    n/a
 T14   7945b97   eco      +11.8    0         -25.1  n/a      0      n/a       n/a
+T15   cd60b22   eco      +19.3    0         +3.8   n/a      0      n/a       n/a
+T15   2916e97   vt       +20.0    0         n/a    n/a      0      n/a       88,686
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -70,6 +72,11 @@ and its ECO route stopped twice on DRT-1231 and routed clean in the third
 attempt; the ECO row's hold is the ECO route's own reading at FF, with scan
 enable free. T14's fill stage then stopped on an overlap that the ECO's
 upsize of one output buffer left.
+T15 continues T14's databases from the detailed route with the ECO of
+``cd60b22``; its ECO route routed clean in the first attempt, with T14's
+12 nets routed again, and its ECO row's hold is that route's own reading at
+FF. The vt row is the leakage swaps on the ECO's SPEF; its cells are the
+final netlist's without fill and taps.
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of
@@ -108,6 +115,10 @@ SR9   568f403   T12 ack    PASS with ``signoff/sopot_tse_ack.toml``: 29 checks p
                            applicable (as SR8); figures SR7's; every own check passed
 SR9r  568f403   T12 ack    PASS with --release: 31 checks passed, lock and record among them;
                            the release 1.1
+SR10  2916e97   T15 final  FAIL with ``signoff/sopot_tse_lp.toml``: 28 checks passed (power
+                           63.697 mW, cell area 13,018 um2, setup +20.0 ps, hold +4.2 ps); clocks
+                           failed on clock-pin slew at TT (196 ps, 180 pins over 60 ps), record
+                           on no 1.2 row; lock not applicable (no lock folder beside the clone)
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -121,7 +132,8 @@ closing run with SR6, the release run SR6r and the bench build time),
 run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r),
 :doc:`t13_lp_first_pass` (release 1.2's first pass, with the preview
 T13p), :doc:`t14_lp_full_pass` (release 1.2 from a clean clone, up to its
-ECO route).
+ECO route), :doc:`t15_lp_eco_fix` (1.2's ECO fixed, its frozen abstract, SR10
+and the clock-pin slew fault).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of
