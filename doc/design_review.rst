@@ -264,9 +264,13 @@ go, in how the power goal was set, and in keeping the earlier builds intact.
        flops; T13 tried that (trials A to C in its record) and it missed
        the cap by up to 65 ps, so as built each of the 34 synthesis gates
        stays whole and gets a clock tree of its own under it (trial D,
-       262 to 341 ps at SS at the clock-tree stage).
+       262 to 341 ps at SS at the clock-tree stage). Where a gate's flops
+       lie in groups far apart, its tree's leaves landed between them (T15:
+       180 clock pins over the 60 ps slew bar at TT), so the stage deals
+       each gated tree's flops out again to its nearest leaf.
      - T13's clock-tree trials; the insertion-delay own check at SS, TT
-       and FF and the clock gating checks of the 1.2 sign-off run
+       and FF and the clocks check (clock-pin slew) of the 1.2 sign-off
+       run
    * - P2
      - A goal of 65.0 mW fixed ahead of the breakdown needs 7.27 mW from
        clock gating alone, because leakage at TT is under 1 mW and the hold

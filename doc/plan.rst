@@ -558,10 +558,18 @@ Clock tree, scan order and leakage
 Each synthesis gate gets a tree of its own from the tree builder, as the
 RTL's gates do, and takes the place of a branch buffer in the free tree.
 Copies of the gates by cluster or by leaf were tried in T13 and came out
-later, or with too many gates, so they were dropped. The clock-tree stage
-then cuts the scan chains again so that the flops of each leaf follow one
+later, or with too many gates, so they were dropped. The builder lays each
+gate's tree out as an H-tree over the bounding box of the gate's flops, and
+where those lie in groups far apart its leaf buffers land between them: in
+T15, 180 clock pins had more than 60 ps of slew at TT, the sign-off bar, up
+to 147.9 ps (runs record, T15). So the stage then deals each gated tree's
+flops out again to the nearest of that tree's leaves, at most 24 per leaf,
+and moves each leaf to the middle of its flops, since every leaf under one
+gate carries the same clock. The clock-tree stage then cuts the scan chains again so that the flops of each leaf follow one
 another, because a scan input fed from the same leaf never needed a hold
-buffer in 1.1. After the detailed route and the timing ECO, cells with at
+buffer in 1.1. The lockup latch, moved beside the last pclk flop of its
+chain, takes that flop's clock leaf (T15 left it on a leaf 190 um away).
+After the detailed route and the timing ECO, cells with at
 least 60 ps of setup slack at SS move to their next slower flavour, as
 long as they keep 20 ps, and a round that takes the worst slack under
 10 ps is undone. Clock-tree cells, gates and flops keep their flavour.
