@@ -102,11 +102,22 @@ T14, `make signoff THREADS=12` from an empty build folder
 database up to the detailed route bit for bit; 1.0's ECO route then
 stopped twice on DRT-1231 (a scan input without an access point) in
 hour-long attempts and routed clean in the third, whose 12 extra nets now
-seed the 1.2 ECO route. Its own reading after the route gives hold -25.1
-ps at FF on one scan link, and the fill stage stopped on an overlap that the
-ECO's upsize of one output buffer (`output17537`, BUFx2 to BUFx3) left,
-since 1.0's ECO legalises only the cells it adds. No 1.2 database has been
-signed off, no 1.2 views are committed, and 1.2 has no release.
+seed the 1.2 ECO route, and the fill stage stopped on an overlap left by
+the ECO's upsize of one output buffer. T15
+([runs/t15_lp_eco_fix.rst](runs/t15_lp_eco_fix.rst)) ran 1.2's own ECO
+(`flow/lp_eco.tcl`: 1.0's ECO with upsized cells free to move and split
+nets estimated again) on T14's databases: it routed clean in its first
+attempt, every own check passed (leakage at SS 1.2777 mW, 32.3% under
+1.1's), and its views are committed. Its sign-off run SR10 passed 28
+checks, with 63.697 mW in the workload, cell area 13,018 um2, setup
++20.0 ps and hold +4.2 ps, and failed one: clock-pin slew at TT, 196 ps
+against the 60 ps bar, 180 pins over. The tree builder had put the leaves
+of some gated trees between far-apart groups of one gate's flops, and the
+reordered chains left the lockup latch on a leaf 190 um away. The clock-tree
+stage now deals each gated tree's flops out again to its nearest leaf and
+gives the latch the leaf of the flop beside it; on T15's placement no clock
+pin is then over 60 ps in the stage's estimates. No 1.2 database has been
+signed off, and 1.2 has no release.
 
 ![Release 1.2 preview with its clock gates](runs/lp_routed.png)
 
