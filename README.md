@@ -187,7 +187,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `eedb933` with an empty HOME it passed in 31 min 56 s, while T13's clock tree and global and detailed route ran beside it at 12 threads, and its 1.2 databases up to global placement were bit for bit T13's. Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `ec87713` with an empty HOME it passed in 27 min 9 s, while T16's clock tree and global route ran beside it at 12 threads, and its 1.2 synthesis netlist and global placement database were bit for bit T14's (earlier: 31 min 56 s at `eedb933`, beside T13's clock tree and routes). Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
 | `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Not yet run whole with its views committed |
 | `make earlier-inputs` | fails if any input of the 1.0 and 1.1 builds differs from `568f403`, where T12 built both: every file that their stage stamps hash, read from make's rule database, every file of 1.1's copied tree, and the patch |
 | `make signoff-earlier` | releases 1.0 and 1.1 as their closing run T12 built them (T12 called it `make signoff`): the 1.0 flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
