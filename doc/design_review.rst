@@ -136,9 +136,8 @@ as the design description lists them.
        beats have been sent. The keystream FIFO covers the wait.
      - bench latency assertion; workload throughput
    * - S5
-     - A core reset falls in clk cycles 4 to 25 of a commit, after the
-       core's acknowledge has crossed back but while ``STATUS.BUSY`` is
-       still set. The row has landed, and ``ERROR.ABORTED`` stays clear.
+     - A core reset falls in a commit after the core's acknowledge has
+       crossed back but while ``STATUS.BUSY`` is still set. The row has landed, and ``ERROR.ABORTED`` stays clear.
        The specification said that a core reset sets ``ABORTED`` when it
        meets a command in flight, and did not say whether the command is
        still in flight at that point.
@@ -153,8 +152,9 @@ as the design description lists them.
      - ``+test=resets +reset=core`` (commit sweep: a clear ``ABORTED``
        needs the new row, a set one needs a reset while ``BUSY`` was
        set). ``make abort-while-busy`` runs the same sweep under the
-       reading that was not taken and fails on the RTL at clk cycles 4 to
-       25, as expected; it is not an own check
+       reading that was not taken and fails on the RTL for resets after
+       the acknowledge has crossed back, as expected; it is not an own
+       check
 
 Release 1.1 review
 ------------------

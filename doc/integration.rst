@@ -281,11 +281,13 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are independent and active low. Both
 are asserted asynchronously and released through the block's own
 synchronizers, so they need not be synchronous to either clock. Each must
-be held low for at least 40 ns while both clocks run. While the core is in
-reset, ``req_ready``, ``pay_tready`` and ``egr_tvalid`` are low, and
-``apb_pready`` is low while the APB side is. ``req_ready`` and
-``pay_tready`` rise within eight ``clk`` cycles of ``rst_n`` rising, and the
-APB slave answers within eight ``pclk`` cycles of ``presetn`` rising.
+be held low for at least 40 ns and for eight cycles of each clock, while
+both clocks run, and neither clock may run faster than its rated frequency.
+While the core is in reset, ``req_ready``, ``pay_tready`` and ``egr_tvalid``
+are low, and ``apb_pready`` is low while the APB side is. ``req_ready`` rises
+within eight ``clk`` cycles of ``rst_n`` rising, ``pay_tready`` rises once
+the first packet's headers have been sent, and the APB slave answers within
+eight ``pclk`` cycles of ``presetn`` rising.
 
 =================== ==============================================================
 Reset               Effect
@@ -309,12 +311,15 @@ first message taken after it. The full rules are in *Sopot-TSE interface*,
 section Resets.
 
 A commit is in flight only until the core's acknowledge reaches the APB
-side. A core reset that falls later, while ``STATUS.BUSY`` is still set
-(clk cycles 4 to 25 after the ``COMMAND`` write in the bench), leaves
-``ERROR.ABORTED`` clear, and the new row is in the tables. Driver software
-that reads ``BUSY`` and ``ABORTED`` clear after a core reset can therefore
-take the commit as done. With ``ABORTED`` set it commits the row again
-before traffic on that queue pair resumes.
+side. A core reset in the first three ``pclk`` cycles after the ``COMMAND``
+write (at the rated clocks) may set ``ERROR.ABORTED`` even though the row was written, because the
+core writes the row as it raises the acknowledge. A core reset that falls
+later, while ``STATUS.BUSY`` is still set, leaves ``ABORTED`` clear, and the
+new row is in the tables. Driver software that reads ``BUSY`` and
+``ABORTED`` clear after a core reset can therefore take the commit as done,
+unless an APB reset came after the core reset. With ``ABORTED`` set, and
+after an APB reset for every commit not seen to end with ``ABORTED`` clear,
+it commits the row again before traffic on that queue pair resumes.
 
 Egress stream
 -------------

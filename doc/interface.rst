@@ -53,7 +53,8 @@ Work requests
 -------------
 
 A request is taken when ``req_valid`` and ``req_ready`` are both high at a
-rising edge of ``clk``. Reserved bits should be zero and are ignored.
+rising edge of ``clk``. ``req_valid`` may fall before that, and the request is
+then not taken. Reserved bits should be zero and are ignored.
 
 =============== ===== ======================================================
 Bits            Width Field
@@ -93,7 +94,8 @@ with an empty payload.
 
 The row's extended sequence number E (ESN) numbers the packets. Packet ``k``
 has ESN ``E + k``, its PSN is ``(E + k) mod 2^24``, and the row holds
-``E + N`` once the message has been looked up. Messages are sent in the order
+``E + N`` once the message has been looked up, both sums modulo 2^64.
+Messages are sent in the order
 of their requests, and the packets of a message in order.
 
 ============ ===================== =========================
@@ -212,7 +214,8 @@ last expected beat ends the stream early, the missing bytes are taken as
 zero plaintext (so they leave encrypted like any other payload byte) and
 ``ERROR.EARLY_TLAST`` is set. If the expected last beat has no
 ``pay_tlast``, the beats that follow up to and including the next
-``pay_tlast`` are dropped, and ``ERROR.LATE_TLAST`` is set. In both cases the
+``pay_tlast`` are taken and dropped as they arrive, whether or not another
+message follows, and ``ERROR.LATE_TLAST`` is set. In both cases the
 next message starts with the beat after that ``pay_tlast``.
 
 APB registers
@@ -223,8 +226,11 @@ The APB slave answers in the access phase with no wait state
 strobes are not supported. An access to an unmapped or unaligned address, a write to a
 read-only register, and any write to a staging register or ``COMMAND`` while
 ``STATUS.BUSY`` is set get ``apb_pslverr`` and change nothing. A ``COMMAND``
-write with neither bit set does nothing and gets no error. Reserved register
-bits read as zero.
+write with neither bit set does nothing, and gets ``apb_pslverr`` only while
+``BUSY`` is set. With both bits set, the row is committed and the errors are
+cleared in one handshake. Reserved register bits read as zero. The counts of
+``pclk`` cycles in this section hold with ``clk`` at its rated frequency, and
+a slower ``clk`` lengthens them.
 
 ======= ============ ====== ===================================================
 Offset  Name         Access Content
@@ -270,21 +276,26 @@ bit 3        ``ABORTED``          a core reset met a command in flight
                                   (see the command handshake)
 ============ ==================== ===========================================
 
-Bits 0 to 2 are kept in the core and reach ``ERROR`` through synchronizers,
-so they appear a few ``pclk`` cycles after the event. They are cleared by
+Bits 0 to 2 are kept in the core and reach ``ERROR`` through synchronizers.
+Each appears at most four ``pclk`` cycles after the payload beat that raised
+it, or, for ``MTU``, after the lookup, which comes before the message's first
+header beat leaves. They are cleared by
 ``COMMAND.CLEAR_ERRORS``, not by writing ``ERROR``. Bit 3 is kept on the APB
 side and cleared by writing 1 to it.
 
 Loading a queue-pair row
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Software writes the staging registers, ``ROW_QP`` and ``ROW_MASK``, then writes
-1 to ``COMMAND.COMMIT``. The core writes every table that the mask selects,
+Software writes the staging registers (``ROW_QP``, ``ROW_MASK``, ``KEY0-7``,
+``HKEY0-3``, ``ESN_LO``, ``ESN_HI``, ``SALT`` and ``QPCFG``), then writes 1 to
+``COMMAND.COMMIT``. The core writes every table that the mask selects,
 all at that queue pair's address and in one ``clk`` cycle, so a request sees
 either the whole old row or the whole new one. ``STATUS.BUSY`` is set from the
-``COMMAND`` write until the handshake below is idle again, which is a few
-``pclk`` cycles after the row is written. Staging registers are not reset, so software
-writes every field that the mask selects before each commit. A rekey during
+``COMMAND`` write until the handshake below is idle again. While the core is
+out of reset, ``BUSY`` falls at most ten ``pclk`` cycles after the ``COMMAND``
+write, and ``ERROR`` shows the effect of ``CLEAR_ERRORS`` by then. Staging
+registers are not reset, so software writes every field that the mask
+selects before each commit. A rekey during
 traffic is one commit with the mask 0x1F, with a fresh ESN and salt.
 
 The row is read once, when a message is looked up, so a commit that changes
@@ -294,8 +305,9 @@ messages already looked up keep the code they were read with.
 Command handshake
 ~~~~~~~~~~~~~~~~~
 
-A ``COMMAND`` written while the core is in reset, or in the first few ``pclk``
-cycles after its reset ends, sets ``ERROR.ABORTED``. The command may then have
+A ``COMMAND`` written while the core is in reset, or in the first three
+``pclk`` cycles after ``rst_n`` rises, sets ``ERROR.ABORTED``. The command may
+then have
 been carried out whole or not at all.
 
 ``COMMAND`` raises a request level that crosses to the core through a
@@ -308,15 +320,19 @@ only on a request that it has first seen low since its own reset, so a
 request is never carried out twice.
 
 A command is in flight from the ``COMMAND`` write until the core's
-acknowledge reaches the APB side. By then the core has carried it out, so a
-core reset after that point only ends the handshake: ``BUSY`` falls and
-``ERROR.ABORTED`` stays clear. A core reset that meets a command in flight
-sets ``ERROR.ABORTED``. After a core reset, ``BUSY`` clear with
-``ABORTED`` clear therefore means that the row was written. With ``ABORTED``
-set, the row was either wholly written or not at all, and software writes
-it again before traffic on that queue pair resumes. A written row is not
-reported as aborted, because a second commit of it after traffic has
-resumed would rewind the ESN and repeat nonces.
+acknowledge reaches the APB side, and a core reset that meets a command in
+flight sets ``ERROR.ABORTED``. The core writes the row in the cycle in which
+it raises the acknowledge, and its reset clears the acknowledge, so a core
+reset in the first three ``pclk`` cycles after the ``COMMAND`` write may set
+``ABORTED`` whether or not the row was written. A later core reset while
+``BUSY`` is set only ends the handshake: ``BUSY`` falls, ``ABORTED`` stays
+clear and the row is written.
+
+After a core reset, ``BUSY`` clear with ``ABORTED`` clear means that the row
+was written, unless an APB reset followed it. With ``ABORTED`` set, the row
+was either wholly written or not at all, and software writes it again before
+traffic on that queue pair resumes. After an APB reset, software writes again
+every row whose commit it did not see end with ``ABORTED`` clear.
 
 Where requests meet
 -------------------
@@ -342,9 +358,13 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously to their
-own clock. Each must be held low for at least 40 ns while both clocks run,
-which covers the two-flop reset synchronizers, the clock gates' latches and
-the other domain's view of the reset. No port accepts a transfer while the
+own clock. Each must be held low for at least 40 ns and for eight cycles of
+each clock, while both clocks run, which covers the two-flop reset
+synchronizers, the clock gates' latches and the other domain's view of the
+reset. Either clock may run slower than its rated frequency, but never
+faster.
+
+No port accepts a transfer while the
 logic behind it is in reset: ``req_ready`` and ``pay_tready`` are low
 whenever the core is in reset, and ``apb_pready`` is low whenever the APB side
 is. ``egr_tvalid`` is low while the core is in reset.
@@ -355,7 +375,10 @@ Reset                        Effect
 ``rst_n`` alone              Drops every message and packet in flight, including a packet
                              partly sent on egress, which then ends without
                              ``egr_tlast``. Clears the core's error bits. The queue-pair
-                             tables keep their rows and ESNs. A command in flight is
+                             tables keep their rows and ESNs. A row's ESN counts every
+                             message that was looked up before the reset, whether or
+                             not it was sent. Lookups follow request order, so these
+                             are the first messages taken. A command in flight is
                              abandoned, sets ``ERROR.ABORTED`` and clears ``BUSY``. The row
                              is then either wholly written or not at all. The payload
                              stream starts afresh: the first beat after the reset belongs
@@ -369,11 +392,13 @@ both                         Both of the above. The tables keep their rows.
 ============================ ============================================================
 
 The first transfer on each port may come in the first cycle after its reset
-is released, as seen through the synchronizer: ``req_ready`` and
-``pay_tready`` rise within eight ``clk`` cycles of ``rst_n`` rising, and
-``apb_pready`` answers a transfer within eight ``pclk`` cycles of ``presetn``
-rising. An APB transfer whose setup phase fell inside the APB reset completes
-with ``apb_pslverr``. With both resets together and a command in flight,
+is released, as seen through the synchronizer: ``req_ready`` rises within
+eight ``clk`` cycles of ``rst_n`` rising, ``pay_tready`` rises once the first
+packet's headers have been sent, and ``apb_pready`` answers a transfer within
+eight ``pclk`` cycles of ``presetn`` rising. An APB transfer that ``presetn``
+cuts, or whose setup phase comes before the second ``pclk`` edge after
+``presetn`` rises, completes with ``apb_pslverr`` and changes nothing. With
+both resets together and a command in flight,
 ``ERROR.ABORTED`` may read either value afterwards.
 
 Releases

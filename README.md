@@ -29,9 +29,15 @@ run before it, and its views are the committed ones. The record is
 Before T10, one question was open (design review S5): whether a commit is
 still in flight when a core reset falls after the core's acknowledge has
 crossed back. The specification now says that it is not, which is what the
-RTL does, so `ERROR.ABORTED` is never set over a row that was written. The
-bench checks that reading in every cycle of a commit. `make abort-while-busy`
-runs the other reading and fails, and it is not an own check.
+RTL does. A core reset in the first three `pclk` cycles after the `COMMAND`
+write (at the rated clocks) may set `ERROR.ABORTED` whether or not the row was written, and a later
+one while `STATUS.BUSY` is set leaves `ABORTED` clear with the row written.
+A clear `ABORTED` after a core reset therefore means that the row was
+written, unless an APB reset followed. The bench's commit sweep fails a
+commit that is lost without `ABORTED` and an `ABORTED` after a reset that fell
+once `BUSY` had cleared. It does not fail a set `ABORTED` over a written row.
+`make abort-while-busy` runs the stricter reading (`ABORTED` for every core
+reset while `BUSY` is set) and fails, and it is not an own check.
 
 Release 1.0 is signed off at commit `fa1876b`. `signoff run
 signoff/sopot_tse.toml --release -j 12` on T10's final database, with the
