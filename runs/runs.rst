@@ -56,6 +56,14 @@ T14   7945b97   route    +28.3    0         +1.4   n/a      0      18,794    n/a
 T14   7945b97   eco      +11.8    0         -25.1  n/a      0      n/a       n/a
 T15   cd60b22   eco      +19.3    0         +3.8   n/a      0      n/a       n/a
 T15   2916e97   vt       +20.0    0         n/a    n/a      0      n/a       88,686
+T16   ec87713   cts      +19.2    0         n/a    n/a      n/a    n/a       n/a
+T16   ec87713   grt      +16.0    0         n/a    0        n/a    18,814    n/a
+T16   ec87713   route    n/a      n/a       n/a    n/a      0      18,814    n/a
+T17   0198337   cts      +19.2    0         n/a    n/a      n/a    n/a       n/a
+T17   0198337   grt      +16.0    0         n/a    0        n/a    18,814    n/a
+T17   0198337   route    +26.3    0         n/a    n/a      0      18,814    n/a
+T17   0198337   eco      +26.0    0         +2.3   n/a      0      n/a       n/a
+T17   0198337   vt       +15.8    0         n/a    n/a      0      n/a       88,876
 ===== ========= ======== ======== ========= ====== ======== ====== ========= ========
 
 T1 reads its WNS after ``repair_design`` on the global placement; its cell
@@ -77,6 +85,13 @@ T15 continues T14's databases from the detailed route with the ECO of
 12 nets routed again, and its ECO row's hold is that route's own reading at
 FF. The vt row is the leakage swaps on the ECO's SPEF; its cells are the
 final netlist's without fill and taps.
+T16 ran the clock-tree fix of ``ec87713`` on T14's placement; the machine
+was replaced during its ECO and its databases were lost, so its route row
+has no timing read. T17 is the same flow from an empty build folder in a
+clean clone of ``0198337``; its rows up to global route equal T16's, and its
+ECO row's hold is the ECO route's own reading at FF. Its vt row's cells are
+the final netlist's without fill and taps. The record is
+``runs/t17_lp_closing.rst``.
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of

@@ -31,3 +31,19 @@ sopot_tse_ack,setup_slack_ns,0.011388
 sopot_tse_ack,synth_cells,84605
 sopot_tse_ack,timed_endpoints,51939
 sopot_tse_ack,wire_length_um,646292
+sopot_tse_lp,bench_packet_cycles,1799
+sopot_tse_lp,bench_round_units,2
+sopot_tse_lp,cell_area_um2,13037.4
+sopot_tse_lp,core_area_um2,34542
+sopot_tse_lp,die_area_um2,36176.4
+sopot_tse_lp,excepted_endpoints,4296
+sopot_tse_lp,exceptions,26
+sopot_tse_lp,hold_slack_ns,0.003357
+sopot_tse_lp,max_delays_ns,15.941
+sopot_tse_lp,packet_cycles_times_units,3598
+sopot_tse_lp,period_ns,0.941
+sopot_tse_lp,power_mw,63.6872
+sopot_tse_lp,setup_slack_ns,0.015786
+sopot_tse_lp,synth_cells,77338
+sopot_tse_lp,timed_endpoints,51784
+sopot_tse_lp,wire_length_um,589774
