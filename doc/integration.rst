@@ -488,46 +488,38 @@ input is ``scan_en``, so shift clocks every flop. Cells with setup slack to
 spare are moved to slower threshold-voltage flavours after the detailed
 route, which lowers the leakage.
 
-1.2 is not signed off, and its views are not yet committed. The figures
-below are read from the views and database of a preview, T13p: T13's routed
-database with the leakage swaps and fill but without the timing ECO's nine
-cells (runs record, T13). They show what moves, and the final figures may
-differ by the ECO's few cells.
+The figures below are read from 1.2's committed views, written by run T17
+from its final database (runs record, T17), and from that run's sign-off
+figures.
 
-The LEF of the preview is byte for byte 1.1's. The Liberty arcs move,
-worst per interface at 5 fF in ps, as ``scripts/lib_arcs.py`` reads them
-(1.1 in brackets):
+The LEF is byte for byte 1.1's. The Liberty arcs move, worst per interface
+at 5 fF in ps, as ``scripts/lib_arcs.py`` reads them (1.1 in brackets):
 
 ============ ======== ================ ================ ================ ================
 Interface    Corner   Setup            Hold             Clock-to-output  Clock-to-output
                                                         max              min
 ============ ======== ================ ================ ================ ================
-requests     SS       28.3 (41.9)      188.1 (176.8)    691.2 (537.0)    677.6 (532.4)
-payload      SS       -10.2 (-13.8)    189.2 (163.2)    717.2 (683.6)    697.3 (679.9)
-egress       SS       26.8 (59.9)      127.7 (137.7)    672.7 (619.4)    509.8 (445.3)
-APB          SS       887.7 (642.0)    28.1 (30.4)      380.5 (373.5)    313.9 (267.8)
-requests     FF       -44.8 (-25.1)    138.3 (121.8)    403.1 (321.3)    395.9 (318.8)
-payload      FF       -53.8 (-41.5)    137.0 (119.9)    397.1 (434.5)    395.7 (429.3)
-egress       FF       -30.2 (-4.9)     118.0 (112.1)    407.5 (365.0)    299.3 (267.5)
-APB          FF       411.8 (341.2)    43.2 (35.8)      206.9 (201.1)    174.1 (156.2)
+requests     SS       32.8 (41.9)      183.8 (176.8)    681.2 (537.0)    669.2 (532.4)
+payload      SS       -6.6 (-13.8)     188.7 (163.2)    721.1 (683.6)    700.7 (679.9)
+egress       SS       20.4 (59.9)      173.6 (137.7)    670.8 (619.4)    508.2 (445.3)
+APB          SS       861.4 (642.0)    35.4 (30.4)      392.0 (373.5)    311.4 (267.8)
+requests     FF       -42.7 (-25.1)    137.0 (121.8)    396.6 (321.3)    389.8 (318.8)
+payload      FF       -51.1 (-41.5)    139.0 (119.9)    409.3 (434.5)    404.5 (429.3)
+egress       FF       -33.3 (-4.9)     136.4 (112.1)    413.0 (365.0)    297.9 (267.5)
+APB          FF       402.9 (341.2)    47.8 (35.8)      215.0 (201.1)    184.0 (156.2)
 ============ ======== ================ ================ ================ ================
 
-Over all 1,716 arc figures at SS, clock-to-output moves by +74 ps on average
-(-105 to +192), setup by -6 ps (-123 to +385) and hold by +12 ps (-99 to
-+127). The clock pin's latest tree path at SS is 337.8 ps against 291.4
-(earliest 214.4 against 210.6). Two causes were read: the later clock tree
-under the gates (about +46 ps at the latest sink), and the leakage swaps,
-which moved port-path cells with setup slack to spare to slower flavours.
-On ``req_ready``, the worst request output at SS, the three cells after
-the core reset synchronizer's flop (``u_core_reset_sync.g6``,
-``u_req_intake.g3611`` and the output buffer) were all swapped to RVT, and
-the path still has 115.7 ps of slack against the port's budget. The
-budgets of the interface section are unchanged and 1.2 is timed against
-them, so a top that was closed against the budgets should need no change
-(a reading, not checked at a top); a top that was timed against 1.1's
-Liberty must be timed again with 1.2's.
+Over all 1,716 arc figures at SS, clock-to-output moves by +70 ps on average
+(-140 to +191), setup by -1 ps (-127 to +359) and hold by +7 ps (-97 to
++111). The clock pin's latest tree path at SS is 335.3 ps against 291.4
+(earliest 222.4 against 210.6). Two causes were read on an earlier
+database of 1.2 (T13p): the later clock tree under the gates, and the
+leakage swaps, which move port-path cells with setup slack to spare to
+slower flavours. The budgets of the interface section are unchanged and 1.2
+is timed against them, so a top that was closed against the budgets should
+need no change (a reading, not checked at a top); a top that was timed
+against 1.1's Liberty must be timed again with 1.2's.
 
-The power of T13's routed database before the ECO was 64.83 mW in the
-workload at TT, against 1.1's 72.27 (clock 9.01 against 11.65, sequential
-10.88 against 15.40). The leakage at SS 100 C on the preview is 1.2774 mW
-against 1.1's 1.8875, 32.3% less. These are not sign-off figures.
+The power of T17's final database is 63.69 mW in the workload at TT,
+against 1.1's 72.27, and its leakage at SS 100 C is 1.2651 mW against
+1.1's 1.8875, 33.0% less (own check).

@@ -411,9 +411,11 @@ A driver tells the releases apart by writing 3 to ``ACK_INTERVAL`` and
 reading ``QPCFG`` back: release 1.0 reads bits 28:27 as zero. Bits 31:29 of
 ``QPCFG`` are reserved in both.
 
-Release 1.0 is signed off at commit ``fa1876b`` and release 1.1 at commit
-``568f403``, each by its configuration's release run (the README's release
-section names the runs).
+Release 1.2 is release 1.1's RTL implemented again for less power, with the
+same ports, registers and behaviour. Release 1.0 is signed off at commit
+``fa1876b``, release 1.1 at commit ``568f403`` and release 1.2 at commit
+``d3212fc``, each by its configuration's release run (the README names the
+runs).
 
 Test mode
 ---------

@@ -134,6 +134,10 @@ SR10  2916e97   T15 final  FAIL with ``signoff/sopot_tse_lp.toml``: 28 checks pa
                            63.697 mW, cell area 13,018 um2, setup +20.0 ps, hold +4.2 ps); clocks
                            failed on clock-pin slew at TT (196 ps, 180 pins over 60 ps), record
                            on no 1.2 row; lock not applicable (no lock folder beside the clone)
+SR11  0198337   T17 final  PARTIAL with ``--only`` and ``--record``: 13 checks passed; wrote 1.2's
+                           row to ``runs/signoff.csv`` (63.687 mW, setup +15.8 ps, hold +3.4 ps)
+SR11r d3212fc   T17 final  PASS with --release: 31 checks passed, rebuilt, lock, clocks (38.0 ps
+                           at TT) and record among them; the release 1.2
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -148,7 +152,8 @@ run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r),
 :doc:`t13_lp_first_pass` (release 1.2's first pass, with the preview
 T13p), :doc:`t14_lp_full_pass` (release 1.2 from a clean clone, up to its
 ECO route), :doc:`t15_lp_eco_fix` (1.2's ECO fixed, its frozen abstract, SR10
-and the clock-pin slew fault).
+and the clock-pin slew fault), :doc:`t17_lp_closing` (T16, and T17 with
+SR11 and the release run SR11r).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of

@@ -119,3 +119,52 @@ with ``--release``). SIGNOFF PARTIAL, 13 checks passed, in 28 min:
    PASS  goals        7 of 7 items passed, 0 s
    figures: ... synth_cells=77338 cell_area_um2=13037 wire_length_um=5.8977e+05
    power_mw=63.687 setup_slack_ns=0.015786 hold_slack_ns=0.003357 timed_endpoints=51784
+
+Release run (SR11r)
+-------------------
+
+The clone was then brought to ``d3212fc`` (the views and the record row;
+make lists no stage to rerun on content), with the locked limits beside it,
+and ``signoff run signoff/sopot_tse_lp.toml --release -j 12`` judged T17's
+final database in 42 min: SIGNOFF PASS, 31 checks passed, antenna (the kit
+has no antenna rules), levels and faults not applicable.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  clocks       16 of 16 items passed, 2331 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sopot_tse_lp: 31 passed; not applicable: antenna, levels, faults
+
+============================== =========================================================
+Item                           SR11r
+============================== =========================================================
+setup, func                    +15.8 ps at SS (``u_egress.beat_data_q[81]`` to
+                               ``u_ctx_file.icrc_q[1][13]``), +174.2 at TT, +236.0 at FF
+setup, shift                   +340.5 ps at SS
+hold                           +3.4 ps at FF (``scan_in[3]`` to a scan input), +7.0 at SS
+slew (bar 320 ps)              worst 311.5 ps at FF, 294.1 at SS, 0 pins over
+clock-pin slew at TT (bar 60)  38.0 ps, 0 of 12,607 pins over (T15: 196.1 ps, 180 over)
+port skew, clk (bar 47.05 ps)  27.0 ps at SS
+static IR drop                 1.65% on VDD, 1.58% on VSS
+power in the workload at TT    63.69 mW: clock 9.03, sequential 10.86, combinational
+                               16.26, macro 27.54, leakage 0.71 (goal 66.0)
+cell area, placed cells        13,037 um2 (goal 13,837), 88,871 (goal 98,231)
+DRC                            0 judged; 40,115 markers in 17 stock rules
+LVS                            passed, 0 of 90,106 nets open
+mutants                        29 of 30 and 19 of 20 caught
+coverage                       lines 100%, branches 99.4%
+============================== =========================================================
+
+Two mutants survived and have no answering test yet: an inverted
+``scan_en`` at the SE pin of ``u_keystream.u_tag_clock_gate.u_icg``
+(``tse_clock_gate.sv``), and ``state_q == SEG_WRITE`` held at 1 in the
+logic of ``u_segmenter.desc_beats_q`` (``tse_segmenter.sv``). They are open.
+
+Not run on T17: ``make signoff`` as one command. Its parts ran one by one
+in the clone (earlier-inputs, the flow, the views, the own checks and
+sign-off), the record row from a run of its own, because the tool writes a
+record only outside a release run. The ECO route's own hold reading at FF
+(+2.3 ps) came with the resizer's RSZ-0064 warning (not every hold check
+repaired within its margin); sign-off reads +3.4 ps.

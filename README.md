@@ -86,50 +86,41 @@ records and documents.
 The 110 added cells are 103 gates and 7 registers, and the ECO swapped one
 of its own registers from LVT to RVT for hold.
 
-Release 1.2 is in progress and not signed off. It implements the 1.1 RTL
-again from synthesis, for less power with the same abstract: 1.1's outline,
-pins, pin order, SRAM places, power grid and context-file banks, and the
-same function, constraints and limits. Synthesis puts 34 clock gates over
-3,744 flops whose registers load under a shared enable, in place of their
-recirculating muxes, and the scan chains are cut again by clock leaf after
-the tree to save hold buffers. The power breakdown of 1.1 that sets its goal
-is [runs/lp_breakdown.rst](runs/lp_breakdown.rst): 1.1 draws 72.27 mW in the
-workload, the gated groups' clock draws 8.29 mW of it and their idle
-fractions give an estimated 7.68 mW back, so `signoff/sopot_tse_lp.toml`
-asks for at most 66.0 mW, with cell area and cell count at most 1.1's and
-the leakage at SS (an own check) 30% under 1.1's 1.8875 mW. The first pass
-is T13 ([runs/t13_lp_first_pass.rst](runs/t13_lp_first_pass.rst)): routed
-with no marker, setup +28.3 ps at SS, and 64.83 mW in the workload on the
-routed database before the ECO (`signoff run --only power`). On a preview of
-that database without the ECO (T13p), the leakage swaps, fill, views and
-every own check ran and passed, with the leakage at SS 32.3% under 1.1's.
-T14, `make signoff THREADS=12` from an empty build folder
-([runs/t14_lp_full_pass.rst](runs/t14_lp_full_pass.rst)), rebuilt every 1.2
-database up to the detailed route bit for bit; 1.0's ECO route then
-stopped twice on DRT-1231 (a scan input without an access point) in
-hour-long attempts and routed clean in the third, whose 12 extra nets now
-seed the 1.2 ECO route, and the fill stage stopped on an overlap left by
-the ECO's upsize of one output buffer. T15
-([runs/t15_lp_eco_fix.rst](runs/t15_lp_eco_fix.rst)) ran 1.2's own ECO
-(`flow/lp_eco.tcl`: 1.0's ECO with upsized cells free to move and split
-nets estimated again) on T14's databases: it routed clean in its first
-attempt, every own check passed (leakage at SS 1.2777 mW, 32.3% under
-1.1's), and its views are committed. Its sign-off run SR10 passed 28
-checks, with 63.697 mW in the workload, cell area 13,018 um2, setup
-+20.0 ps and hold +4.2 ps, and failed one: clock-pin slew at TT, 196 ps
-against the 60 ps bar, 180 pins over. The tree builder had put the leaves
-of some gated trees between far-apart groups of one gate's flops, and the
-reordered chains left the lockup latch on a leaf 190 um away. The clock-tree
-stage now deals each gated tree's flops out again to its nearest leaf and
-gives the latch the leaf of the flop beside it; on T15's placement no clock
-pin is then over 60 ps in the stage's estimates. No 1.2 database has been
-signed off, and 1.2 has no release.
+Release 1.2 implements the 1.1 RTL again from synthesis, for less power
+with the same abstract: 1.1's outline, pins, pin order, SRAM places, power
+grid and context-file banks, and the same function, constraints and limits.
+Synthesis puts 34 clock gates over 3,744 flops whose registers load under a
+shared enable, in place of their recirculating muxes; each gate gets a clock
+tree of its own, whose flops are dealt out again to their nearest leaf, and
+the scan chains are cut again by clock leaf after the tree. Cells with setup
+slack to spare are swapped to slower threshold-voltage flavours after the
+route. The power breakdown of 1.1 that sets its goal is
+[runs/lp_breakdown.rst](runs/lp_breakdown.rst): `signoff/sopot_tse_lp.toml`
+asks for at most 66.0 mW in the workload, with cell area and cell count at
+most 1.1's, and the leakage at SS (an own check) must be 30% under 1.1's
+1.8875 mW. The runs that shaped it are T13 to T16 (records in `runs/`).
 
-![Release 1.2 preview with its clock gates](runs/lp_routed.png)
+Release 1.2 is signed off. Run T17, `make lp-finish lp-views THREADS=12` in a
+clean clone of `0198337` with an empty build folder
+([runs/t17_lp_closing.rst](runs/t17_lp_closing.rst)), routed with no marker
+and its ECO route clean in the first attempt. Every own check passed
+(insertion delay at most 329.0 ps at SS, leakage at SS 1.2651 mW, 33.0%
+under 1.1's), and its views are the committed ones (`da984ad`). A sign-off
+run with `--only` and `--record` (SR11) wrote 1.2's row to
+`runs/signoff.csv`, and the release run SR11r, `signoff run
+signoff/sopot_tse_lp.toml --release -j 12` on T17's final database in the
+same clone at `d3212fc` with the locked limits beside it, printed SIGNOFF
+PASS with 31 checks passed, rebuilt, lock, clocks and record among them, in
+42 minutes: 63.69 mW in the workload, setup +15.8 ps and hold +3.4 ps,
+clock-pin slew at most 38.0 ps at TT. The pending list is empty. `make
+signoff` was not run as one command for 1.2: its parts ran one by one in the
+clone, because the tool writes a record only in a run of its own, outside a
+release run.
 
-The picture is the T13p preview (T13's routed database with the leakage
-swaps and fill, without the ECO's 9 cells), drawn by `make lp-picture`,
-with the 34 synthesis clock gates in black.
+![Release 1.2 with its clock gates](runs/lp_routed.png)
+
+The picture is T17's final block, drawn by `make lp-picture`, with the 34
+synthesis clock gates in black.
 
 The 1.0 and 1.1 builds read none of 1.2's files: 1.2's settings are in
 `flow/lp_setup.tcl`, its scripts are named `lp_*`, and 1.1's patched tree is
@@ -152,31 +143,47 @@ for bit T9, so the figures that earlier records quote for T9 and SR5 are the
 same. The last column gives release 1.1 from T11 and its sign-off run SR7
 (12 jobs), with the own checks of `make ack-own-checks` on T11's database.
 T12's 1.1 database is T11's bit for bit, and its sign-off run SR9 and own
-checks gave the same figures.
+checks gave the same figures. The 1.2 column is T17's final database, its
+release run SR11r (12 jobs) and `make lp-own-checks`.
 
-| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 so far (T13, T13p preview and T14; not signed off) |
+| Target | Specification | 1.0 measured | Run | 1.1 measured (T11, SR7) | 1.2 measured (T17, SR11r) |
 |---|---|---|---|---|---|
-| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | +28.3 ps at SS on the detailed route's own extraction (+9.5 at global route); not yet signed off |
-| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | +1.4 ps at the detailed route before the ECO; 2,513 hold buffers at the clock-tree stage (1.0: 3,888) and 43 at global route |
-| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS | not yet read |
-| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles | 1,799 cycles (bench on the patched RTL) |
+| Core clock at SS with OCV | 941 ps | met, +18.7 ps worst (func; shift +163.9 ps; func at TT +145.9 ps, at FF +207.8 ps) | SR6 | met, +11.4 ps worst (func; shift +149.5 ps; func at TT +164.2 ps, at FF +223.8 ps) | met, +15.8 ps worst (func; shift +340.5 ps; func at TT +174.2 ps, at FF +236.0 ps) |
+| Hold at SS and FF | no violation | met, +4.1 ps worst at SS and FF in func and shift (SR4 on T8: -3.3 ps); 3,963 hold buffers, and 25 cells swapped from LVT to RVT by the ECO | SR6, T10 | met, +4.1 ps worst at FF in func and shift, +4.9 ps at SS; one ECO register swapped to RVT | met, +3.4 ps worst at FF (func and shift), +7.0 ps at SS; 2,566 hold buffers at the clock-tree stage (1.0: 3,888), 64 ECO swaps and 2 ECO hold buffers |
+| Slew | 320 ps | met on every pin at every corner and mode, worst 303.4 ps at SS | SR6 | met, worst 303.4 ps at SS | met, worst 311.5 ps at FF, 294.1 ps at SS; clock pins at most 38.0 ps at TT (bar 60) |
+| Throughput, 4,096-byte packets | 3,600 / round units cycles | 1,799 cycles with 2 units | bench workload, SR6 goals | 1,799 cycles | 1,799 cycles |
 | Round units | 2 or 3 | 2 | T1 | 2 | 2 |
 | Payload to ciphertext latency | at most 5 cycles | at most 4 cycles | bench, every run | at most 4 cycles | at most 4 cycles (bench) |
-| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | every port +20.0 ps or more on the T13p preview (W2 +20.0, W0 +20.1, R3 +20.2) |
-| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF | 245.3 to 328.2 ps at SS, 185.9 to 255.6 at TT, 153.5 to 219.2 at FF on the T13p preview without the ECO (own check); 262.3 to 340.7 ps at SS on the clock-tree stage's estimates |
-| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) | 84,194 placed (77,343 at synthesis), 88,676 in the T13p preview without the ECO's 9 cells |
-| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) | 1.3% on the T13p preview after the leakage swaps (LVT 20,671, RVT 66,880, SLVT 1,125), 0.8% at placement |
-| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) | 1.1's, from its pin DEF |
+| Context-file ports at SS | positive slack on all seven | W2 and R2 +18.7 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | T10 final, own check | W2 and R2 +18.0 ps, W0 and R3 +33.3 ps, the others +129.5 ps or more | every port positive, worst W0 +15.8 ps, W2 and R3 +20.3 ps |
+| Clock insertion delay | at most 350 ps | 238.7 to 292.9 ps at SS, 181.2 to 227.5 at TT, 149.4 to 193.4 at FF (flops and SRAMs) | T10 final, own check | 238.5 to 292.9 ps at SS, 181.1 to 227.4 at TT, 149.3 to 193.4 at FF | 253.3 to 329.0 ps at SS, 191.2 to 254.0 at TT, 156.8 to 214.4 at FF (flops and SRAMs) |
+| Placed standard cells | about 52,000 planned | 92,462 placed, 98,139 in the final database with the tree and repair (84,652 at synthesis) | T10 | 98,231 in the final database (110 added, 18 removed by the ECO) | 88,871 in the final database (77,338 at synthesis) |
+| SLVT share | at most 25% | 4.2% of the final netlist (LVT 88,122, RVT 5,861, SLVT 4,156) | T10 final, own check | 4.2% (LVT 88,213, RVT 5,862, SLVT 4,156) | 1.2% after the leakage swaps (RVT 68,325, LVT 24,991, SLVT 1,032) |
+| Outline | die at most 36,360 um2 | core 207.7 x 166.3 um, die 36,176 um2, held fixed since RTL freeze | T10 | unchanged (frozen) | 1.1's, from its pin DEF (frozen check) |
 | Utilization at floorplan | 53% | 53.0% | T10, floorplan check | unchanged (frozen) | 51.2% |
-| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf after the tree (11,663 of 12,592 links within a leaf), each shifted through in simulation of the T13p preview; with `u_req_intake.clock_gate_3`'s test input cut, chains 0 to 3 fail and the other four shift |
-| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged | M2 to M7 at global route, no overflow |
-| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates | not yet read |
-| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | 64.83 mW in the workload run at TT on the routed database before its ECO (`--only power`; clock 9.01, sequential 10.88, combinational 17.40, macro 27.54 mW, against 11.65, 15.40, 17.68 and 27.54 for 1.1); goal 66.0 mW. Leakage at SS 100 C 1.2774 mW on the T13p preview after the leakage swaps, against 1.1's 1.8875 (32.3% less; own check, bar 1.321) |
-| Router markers | none | 0 on the final database | SR6 | 0 | 0 after the detailed route |
-| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) | not yet read |
-| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed | not yet read |
+| Scan | full scan, eight chains | eight chains of 1,574 or 1,575 flops, each shifted through in simulation of the final netlist | T10 final, own check | chain 0 of 1,576 flops and seven of 1,575, each shifted through in simulation | eight chains of 1,575 or 1,576 flops, cut again by clock leaf (11,663 of 12,592 links within a leaf), each shifted through in simulation of the final netlist; with `u_req_intake.clock_gate_3`'s test input cut, chains 0 to 3 fail |
+| Signals on M1 to M7 | only | M2 to M7 for signals, M4 to M7 for the clock | T10 | unchanged | M2 to M7, no overflow at global route |
+| Static IR drop | at most 3% per rail | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), SRAMs at the estimates added to their Liberty power | SR6 | 1.89% on VDD (13.2 mV) and 1.77% on VSS (12.4 mV), estimates | 1.65% on VDD (11.5 mV) and 1.58% on VSS (11.0 mV), estimates |
+| Power | none stated | 72.26 mW in the workload run at TT (SRAMs at the estimates, added to their Liberty power) | SR6 | 72.27 mW in the workload run at TT (estimate) | 63.69 mW in the workload run at TT (clock 9.03, sequential 10.86, combinational 16.26, macro 27.54, leakage 0.71 mW; goal 66.0). Leakage at SS 100 C 1.2651 mW against 1.1's 1.8875 (33.0% less; own check, bar 1.321) |
+| Router markers | none | 0 on the final database | SR6 | 0 | 0 |
+| DRC | no error beyond a stock block's | none beyond the stock rules (39,347 markers in 18 rules that stock blocks break too, on 80 of 396 windows) | SR6 | none beyond the stock rules (39,360 markers in the same 18 rules) | none beyond the stock rules (40,115 markers in 17 rules, on 80 of 396 windows) |
+| LVS | clean | passed (metal traced to pins, SRAMs as black boxes) | SR6 | passed | passed |
 | Context-file banks | beside their users | counter 10.3 um from its scheduler and ICRC 23.9 um from egress (fixed arrays), GHASH 10.2 um from GHASH | T10 placed, floorplan check | unchanged (frozen placement) | counter bank at 1.1's origin, ICRC bank at 1.1's place by the same rule |
 | Resets in each cycle of a commit's crossing | tested alone and together | core and both resets swept over every cycle: whole rows, no replay, `ERROR.ABORTED` as specified | bench | the same sweeps on the patched bench | the patched bench, as 1.1 |
+
+Open points of 1.2, each written down in its run record:
+
+- Two mutants survive in SR11r with no answering test yet: an inverted
+  `scan_en` at the test input of `u_keystream.u_tag_clock_gate`, and
+  `state_q == SEG_WRITE` held at 1 in the logic of
+  `u_segmenter.desc_beats_q`.
+- The margins are thin: setup +15.8 ps at SS after the leakage swaps (1.1:
+  +11.4 ps), hold +3.4 ps at FF, and the clock-tree stage's estimate of the
+  latest sink at SS (347.1 ps) is 2.9 ps under the 350 ps bar; the routed
+  reading is 329.0 ps.
+- The cause of the ECO route's DRT-1231 stops (T14) is not known; the 1.2
+  ECO route is seeded with the nets of those stops.
+- `make signoff` has not been run as one command for 1.2.
+- CI takes about 27 minutes, against an aim of 20.
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -194,7 +201,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `ec87713` with an empty HOME it passed in 27 min 9 s, while T16's clock tree and global route ran beside it at 12 threads, and its 1.2 synthesis netlist and global placement database were bit for bit T14's (earlier: 31 min 56 s at `eedb933`, beside T13's clock tree and routes). Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
-| `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Not yet run whole with its views committed |
+| `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Not run as one command for 1.2; T17 ran its parts one by one |
 | `make earlier-inputs` | fails if any input of the 1.0 and 1.1 builds differs from `568f403`, where T12 built both: every file that their stage stamps hash, read from make's rule database, every file of 1.1's copied tree, and the patch |
 | `make signoff-earlier` | releases 1.0 and 1.1 as their closing run T12 built them (T12 called it `make signoff`): the 1.0 flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
