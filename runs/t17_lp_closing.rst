@@ -15,8 +15,10 @@ T17 is the same flow from an empty build folder: ``make lp-finish lp-views
 THREADS=12`` in a clean clone of ``0198337`` (whose stage inputs are
 ``ec87713``'s), started at 20:56. Its views were committed as ``da984ad``.
 The clone was then brought to the commit that holds them and the record
-row, where no stage input had changed and make reran nothing, for the
-release run.
+row for the release run. Those commits add only views, records and
+documents, so no stage input changed; make was not run there (``make -n
+lp-views`` lists the views again, because the copied 1.1 tree's files are
+older than its patch marker, and this was not followed further).
 
 Stages
 ------
@@ -123,8 +125,8 @@ with ``--release``). SIGNOFF PARTIAL, 13 checks passed, in 28 min:
 Release run (SR11r)
 -------------------
 
-The clone was then brought to ``d3212fc`` (the views and the record row;
-make lists no stage to rerun on content), with the locked limits beside it,
+The clone was then brought to ``d3212fc`` (the views and the record row),
+with the locked limits beside it,
 and ``signoff run signoff/sopot_tse_lp.toml --release -j 12`` judged T17's
 final database in 42 min: SIGNOFF PASS, 31 checks passed, antenna (the kit
 has no antenna rules), levels and faults not applicable.

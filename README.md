@@ -115,7 +115,7 @@ PASS with 31 checks passed, rebuilt, lock, clocks and record among them, in
 clock-pin slew at most 38.0 ps at TT. The pending list is empty. `make
 signoff` was not run as one command for 1.2: its parts ran one by one in the
 clone, because the tool writes a record only in a run of its own, outside a
-release run.
+release run. The commits after `d3212fc` change only records and documents.
 
 ![Release 1.2 with its clock gates](runs/lp_routed.png)
 
