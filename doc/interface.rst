@@ -305,10 +305,9 @@ messages already looked up keep the code they were read with.
 Command handshake
 ~~~~~~~~~~~~~~~~~
 
-A ``COMMAND`` written while the core is in reset, or in the first three
-``pclk`` cycles after ``rst_n`` rises, sets ``ERROR.ABORTED``. The command may
-then have
-been carried out whole or not at all.
+A ``COMMAND`` written while the core is in reset sets ``ERROR.ABORTED``, and
+one written in the first three ``pclk`` cycles after ``rst_n`` rises may set
+it. With ``ABORTED`` set, the command was carried out whole or not at all.
 
 ``COMMAND`` raises a request level that crosses to the core through a
 two-flop synchronizer. The core carries out the command once and raises an
