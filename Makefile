@@ -437,6 +437,7 @@ $(ACK_STAMPS)/graft.inputs: flow/ack_graft.tcl $(FLOW_COMMON) constraints/func.s
 $(ACK_STAMPS)/route.inputs: flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc eco/ack_route_extra_nets.txt
 $(ACK_STAMPS)/swap.inputs: flow/ack_swap.tcl $(FLOW_COMMON) constraints/func.sdc
 $(ACK_STAMPS)/finish.inputs: flow/finish.tcl flow/gds.py $(FLOW_COMMON)
+$(ACK_STAMPS)/design.inputs: scripts/ack_design.py $(ACK_TREE)/design.json
 
 $(ACK_STAMPS)/%.inputs: FORCE
 	+$(shell $(PYTHON) scripts/stage_inputs.py $@ $(filter-out FORCE,$^) || echo exit 1)
@@ -460,8 +461,14 @@ ack-tree-files:
 		git ls-tree -r --name-only 568f403 -- rtl tb model tests/cases/bench tests/test_model.py \
 			flow/synth.tcl flow/setup.tcl design.json; } > $(ACK_FILES)
 
-$(ACK_BUILD)/design.json: $(ACK_TREE)/.patched scripts/ack_design.py
-	$(PYTHON) scripts/ack_design.py $(ACK_TREE) $@
+# The tree's own design.json comes with the copy. The build's copy is remade
+# when that file or its script changes in content, and keeps its date when it
+# comes out the same, so a fresh clone's file dates do not start 1.2 again.
+$(ACK_TREE)/design.json: $(ACK_TREE)/.patched ;
+
+$(ACK_BUILD)/design.json: $(ACK_STAMPS)/design.inputs
+	$(PYTHON) scripts/ack_design.py $(ACK_TREE) $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
 # Synthesis of the patched RTL, with the 1.0 script
 $(ACK_BUILD)/synth/1_synth.v: $(ACK_STAMPS)/synth.inputs
@@ -528,10 +535,10 @@ ack-views: $(ACK_VIEWS)/sopot_tse.lef $(ACK_VIEWS)/sopot_tse.gds
 
 $(ACK_VIEWS)/%: VIEWS_DB = $(ACK_BUILD)/9_finish.odb
 
-$(ACK_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.odb $(BUILD)/func_model.sdc
+$(ACK_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.gds $(BUILD)/func_model.sdc
 	$(call views_session,$*,$(ACK_VIEWS),extract,ack_views_$*)
 
-$(ACK_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.odb $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib
+$(ACK_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(ACK_BUILD)/9_finish.gds $(ACK_VIEWS)/sopot_tse_ss.lib $(ACK_VIEWS)/sopot_tse_ff.lib
 	$(call views_session,,$(ACK_VIEWS),extract,ack_views)
 
 $(ACK_VIEWS)/sopot_tse.gds: $(ACK_BUILD)/9_finish.gds
@@ -599,6 +606,7 @@ lp-finish: $(LP_BUILD)/9_finish.gds
 ifneq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
 
 $(LP_STAMPS)/synth.inputs: flow/lp_synth.tcl flow/lp_setup.tcl flow/setup.tcl $(ACK_RTL)
+$(LP_STAMPS)/design.inputs: $(ACK_BUILD)/design.json
 $(LP_STAMPS)/floorplan.inputs: flow/floorplan.tcl flow/power_grid.tcl $(LP_COMMON)
 $(LP_STAMPS)/scan.inputs: flow/scan.tcl $(LP_COMMON) constraints/func.sdc
 $(LP_STAMPS)/gpl.inputs: flow/lp_gpl.tcl flow/stitch.tcl flow/bank_arrays.tcl views/sopot_tse_ack/sopot_tse_pins.def \
@@ -619,7 +627,7 @@ define lp_stage
 		|| { tail -25 $(LP_LOGS)/$(2).log; exit 1; }
 endef
 
-$(LP_BUILD)/1_synth.v: $(LP_STAMPS)/synth.inputs $(ACK_BUILD)/design.json
+$(LP_BUILD)/1_synth.v: $(LP_STAMPS)/synth.inputs $(LP_STAMPS)/design.inputs
 	@mkdir -p $(LP_LOGS)
 	@echo "yosys flow/lp_synth.tcl (patched tree) -> $(LP_LOGS)/1_synth.log"
 	@BUILD_DIR=$(abspath $(LP_BUILD)) DESIGN_JSON=$(abspath $(ACK_BUILD))/design.json \
@@ -739,10 +747,10 @@ ifneq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
 
 $(LP_VIEWS)/%: VIEWS_DB = $(LP_BUILD)/9_finish.odb
 
-$(LP_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.odb $(BUILD)/func_model.sdc
+$(LP_VIEWS)/sopot_tse_%.lib: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.gds $(BUILD)/func_model.sdc
 	$(call views_session,$*,$(LP_VIEWS),extract,lp_views_$*)
 
-$(LP_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.odb $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ff.lib
+$(LP_VIEWS)/sopot_tse.lef: $(STAMPS)/views.inputs $(LP_BUILD)/9_finish.gds $(LP_VIEWS)/sopot_tse_ss.lib $(LP_VIEWS)/sopot_tse_ff.lib
 	$(call views_session,,$(LP_VIEWS),extract,lp_views)
 
 $(LP_VIEWS)/sopot_tse.gds: $(LP_BUILD)/9_finish.gds
