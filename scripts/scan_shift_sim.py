@@ -5,6 +5,7 @@ import glob
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -406,6 +407,10 @@ def simulate(simulator, sources, work, threads):
             os.path.join(work, "compile.log"), cwd=work)
         run(["vvp", "-n", "scan_shift.vvp"], os.path.join(work, "simulate.log"), cwd=work)
     else:
+        # Each build starts from an empty folder, because one rebuild in a used
+        # folder stopped at the link with two of its objects missing.
+        shutil.rmtree(os.path.join(work, "obj_dir"), ignore_errors=True)
+
         # The shift runs in about a second, so the C++ is built without optimization to save minutes
         run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
