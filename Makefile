@@ -275,9 +275,12 @@ signoff-ack-own: ack-finish ack-views ack-tree
 # each printing its output when it ends. The short function checks run
 # beside the bench and mutants, which take most of the time. 1.0's flow is
 # left out, since both flows together would take CI past half an hour.
+# Coverage and mutants run on 1.2's configuration, the newest RTL with the
+# second bench. 1.1's configuration reads the same tree and bench as 1.2's,
+# so CI only validates it.
 CI_FLOW_THREADS ?= 8
 
-.PHONY: ci-function ci-flow lp-signoff-function lp-floorplan-check lp-signoff-early
+.PHONY: ci-function ci-flow lp-signoff-function lp-signoff-coverage lp-signoff-mutants lp-floorplan-check lp-signoff-early
 
 # Both halves read 1.1's patched tree, which is made once ahead of them.
 ci:
@@ -285,8 +288,8 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j6 --output-sync=target test-model test-own-checks reset-x signoff-function ack-signoff-function \
-		lp-signoff-function
+	$(MAKE) -j6 --output-sync=target test-model test-own-checks reset-x signoff-function-bench \
+		lp-signoff-function lp-signoff-coverage lp-signoff-mutants
 
 ci-flow:
 	$(MAKE) THREADS=$(CI_FLOW_THREADS) lp-gpl lp-floorplan-check lp-signoff-early
@@ -819,8 +822,15 @@ signoff-lp-own: $(LP_BUILD)/9_finish.gds lp-views
 # 1.2's configuration, its function checks from 1.1's patched tree, and its
 # floorplan and early checks on the globally placed database
 lp-signoff-function: $(ACK_BUILD)/design.json
+	signoff validate $(ACK_CONFIG)
 	signoff validate $(LP_CONFIG)
 	signoff run $(LP_CONFIG) --only lock,design,bench -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/lp_function
+
+lp-signoff-coverage: $(ACK_BUILD)/design.json
+	signoff run $(LP_CONFIG) --only coverage -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/lp_coverage
+
+lp-signoff-mutants: $(ACK_BUILD)/design.json
+	signoff run $(LP_CONFIG) --only mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/lp_mutants
 
 lp-floorplan-check: $(LP_BUILD)/4_gpl.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/setup.tcl \
