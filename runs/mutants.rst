@@ -182,3 +182,20 @@ the check's reach, not of the bench.
 At a release run the second bench does not count, and the design's bench
 alone caught 29 of the 30 mutants over all modules in that draw (96.7%,
 above the bar of 26).
+
+Release 1.2
+-----------
+
+The release run SR11r on T17's database counts the design's bench alone. It
+caught 29 of the 30 mutants over all modules and 19 of the 20 in control
+logic, and named the two survivors above: survivor 7, ``scan_en`` inverted at
+``SE`` of ``u_keystream.u_tag_clock_gate.u_icg``, and survivor 103, the
+descriptor load enable (``state_q == SEG_WRITE`` held at 1, line 222 of the
+patched ``tse_segmenter``). The design's bench is the locked one, so neither
+gets a new case there.
+
+SR12 and SR13 ran the same configuration without ``--release`` on the same
+database (T18), so the second bench counted. Both caught 30 of 30 and 20 of
+20, with three and one drawn mutants proven equivalent. Mutant 7 was caught
+by the gate check in the second bench's ``+test=stalls +seed=1`` run. The
+descriptor mutant was not drawn in either run.

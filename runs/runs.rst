@@ -91,7 +91,8 @@ has no timing read. T17 is the same flow from an empty build folder in a
 clean clone of ``0198337``; its rows up to global route equal T16's, and its
 ECO row's hold is the ECO route's own reading at FF. Its vt row's cells are
 the final netlist's without fill and taps. The record is
-``runs/t17_lp_closing.rst``.
+``runs/t17_lp_closing.rst``. T18 has no row: it ran ``make signoff`` on
+T17's build folder, and no stage ran again (``runs/t18_make_signoff.rst``).
 
 T4 is a set of clock-tree and region trials on the T3 placement, with no
 database kept. T5 ran the flow scripts of ``8e4fd6e`` on the RTL of
@@ -138,6 +139,10 @@ SR11  0198337   T17 final  PARTIAL with ``--only`` and ``--record``: 13 checks p
                            row to ``runs/signoff.csv`` (63.687 mW, setup +15.8 ps, hold +3.4 ps)
 SR11r d3212fc   T17 final  PASS with --release: 31 checks passed, rebuilt, lock, clocks (38.0 ps
                            at TT) and record among them; the release 1.2
+SR12  d7e1b12   T17 final  PASS: 31 checks passed, figures SR11's, mutants 30 of 30 and 20 of 20
+                           with the second bench; own checks failed (a check's own build); T18a
+SR13  ac2adfa   T17 final  PASS: 31 checks passed, figures SR11's; every own check passed; one
+                           ``make signoff`` in 52 min 32 s (T18b)
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -153,7 +158,8 @@ run of 1.0 and 1.1 with SR8, SR9 and the release run SR9r),
 T13p), :doc:`t14_lp_full_pass` (release 1.2 from a clean clone, up to its
 ECO route), :doc:`t15_lp_eco_fix` (1.2's ECO fixed, its frozen abstract, SR10
 and the clock-pin slew fault), :doc:`t17_lp_closing` (T16, and T17 with
-SR11 and the release run SR11r).
+SR11 and the release run SR11r), :doc:`t18_make_signoff` (``make signoff``
+for 1.2 on T17's build, with SR12 and SR13).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of

@@ -17,8 +17,7 @@ THREADS=12`` in a clean clone of ``0198337`` (whose stage inputs are
 The clone was then brought to the commit that holds them and the record
 row for the release run. Those commits add only views, records and
 documents, so no stage input changed; make was not run there (``make -n
-lp-views`` lists the views again, because the copied 1.1 tree's files are
-older than its patch marker, and this was not followed further).
+lp-views`` lists the views again; the cause is in the record of T18).
 
 Stages
 ------

@@ -1,0 +1,90 @@
+T18: make signoff as one command for release 1.2
+=================================================
+
+T18 ran ``make signoff THREADS=4 SIGNOFF_JOBS=9`` in a fresh clone whose
+build folder was T17's, kept from the last session. No stage ran again:
+the flow's stamps matched, so the command ran ``make earlier-inputs``, then
+``signoff run signoff/sopot_tse_lp.toml`` on T17's final database beside
+``make lp-own-checks``. It ran twice, because the first attempt's own checks
+failed in a check's own build.
+
+========= ========= ============ ===============================================
+Attempt   Commit    Wall clock   Result
+========= ========= ============ ===============================================
+T18a      d7e1b12   57 min 47 s  sign-off run SR12: SIGNOFF PASS, 31 checks
+                                 passed; own checks failed (scan shift bad
+                                 case did not build)
+T18b      ac2adfa   52 min 32 s  sign-off run SR13: SIGNOFF PASS, 31 checks
+                                 passed; every own check passed; make exited 0
+========= ========= ============ ===============================================
+
+Both sign-off runs gave the figures of 1.2's row in ``runs/signoff.csv``
+(record check 18 of 18): 63.687 mW, setup +15.8 ps, hold +3.4 ps, cell area
+13,037 um2, 77,338 cells at synthesis. The largest process took 12.5 GB.
+
+Rebuilding the 1.2 flow in a fresh clone
+----------------------------------------
+
+In a clone of ``47b61ba`` beside T17's build folder, ``make -n lp-views``
+listed the whole 1.2 flow from synthesis. make's debug output gave the
+cause::
+
+    Prerequisite 'scripts/ack_design.py' is newer than target 'build/sopot_tse_ack/design.json'.
+    Prerequisite 'build/sopot_tse_ack/design.json' is newer than target 'build/sopot_tse_lp/1_synth.v'.
+
+The build's copy of the patched tree's ``design.json`` depended on its
+script by date, and 1.2's synthesis on that copy by date, so a fresh
+checkout started 1.2 again. ``d7e1b12`` remakes the copy from a content stamp
+of its source and script, writes it only when it changes, and lets 1.2's
+synthesis read it through a content stamp. ``make -n lp-views`` in the same
+clone then listed only that copy, and ``make signoff`` ran no stage.
+
+The views that ``make -n`` listed again after T17 came from the rule
+``9_finish.odb: 9_finish.gds`` with no recipe: ``make -n`` takes such a
+target as remade, while ``make`` reads its date again and remakes nothing
+(tried on a three-rule makefile with GNU Make 4.4.1). The views of 1.1 and
+1.2 now follow the final GDS, which the finish stage writes last. T17's
+record blamed the copied tree's dates, which was wrong.
+
+Scan shift bad case
+-------------------
+
+In T18a, the cut-gate case of ``lp-own-checks`` (the scan shift with
+``u_req_intake.clock_gate_3``'s test input tied low, which must fail by its
+shift) stopped at Verilator's link, in the work folder that T17 had used::
+
+    ar: Vscan_shift_tb.o: No such file or directory
+    /usr/bin/ld: cannot find Vscan_shift_tb__ALL.a: No such file or directory
+    scan_shift_sim: FAIL
+
+The make rule found no "pattern never comes out" line and failed the own
+checks, as it should for a check that did not judge the shift. The same
+command, run again by hand in the same folder with the same script, built
+and failed by its shift (chains 0 to 4 never show the pattern), so the fault
+did not repeat, and its cause is not known. ``ac2adfa`` makes
+``scripts/scan_shift_sim.py`` empty Verilator's folder before each build.
+In T18b the case failed by its shift on chains 0 to 4, and the final
+netlist's shift passed on all eight chains.
+
+Mutants with the second bench
+-----------------------------
+
+SR12 and SR13 ran without ``--release``, so the second bench of idle checks
+counted. Both caught 30 of 30 mutants over all modules and 20 of 20 in
+control logic (three and one drawn mutants were proven equivalent).
+Mutant 7, ``scan_en`` inverted at the test input of
+``u_keystream.u_tag_clock_gate``, was caught by the second bench's
+``+test=stalls +seed=1`` run. The descriptor-load mutant that survived in
+SR11r (``state_q == SEG_WRITE`` held at 1) was not drawn. In the release
+run SR11r only the design's own bench counts, and there both survive; that
+bench is the locked one.
+
+Not run
+-------
+
+- No ``--release`` run at ``ac2adfa``. Release 1.2 stays SR11r at
+  ``d3212fc``; the commits since then change documents, records, make's
+  dependency rules, a check's build folder and CI, and no stage input.
+- ``make signoff-earlier`` (1.0 and 1.1) was not run; ``make
+  earlier-inputs`` passed in both attempts (135 files, none differs from
+  ``568f403``).

@@ -112,10 +112,13 @@ signoff/sopot_tse_lp.toml --release -j 12` on T17's final database in the
 same clone at `d3212fc` with the locked limits beside it, printed SIGNOFF
 PASS with 31 checks passed, rebuilt, lock, clocks and record among them, in
 42 minutes: 63.69 mW in the workload, setup +15.8 ps and hold +3.4 ps,
-clock-pin slew at most 38.0 ps at TT. The pending list is empty. `make
-signoff` was not run as one command for 1.2: its parts ran one by one in the
-clone, because the tool writes a record only in a run of its own, outside a
-release run. The commits after `d3212fc` change only records and documents.
+clock-pin slew at most 38.0 ps at TT. The pending list is empty. Later, run
+T18 ran `make signoff` as one command at `ac2adfa` in a fresh clone beside
+T17's build folder. No stage ran again, its sign-off run SR13 printed SIGNOFF
+PASS with 31 checks passed and SR11's figures, and every own check passed,
+in 52 minutes ([runs/t18_make_signoff.rst](runs/t18_make_signoff.rst)). The
+commits after `d3212fc` change records, documents, make's dependency rules,
+an own check's build folder and CI, and no stage input.
 
 ![Release 1.2 with its clock gates](runs/lp_routed.png)
 
@@ -172,17 +175,20 @@ release run SR11r (12 jobs) and `make lp-own-checks`.
 
 Open points of 1.2, each written down in its run record:
 
-- Two mutants survive in SR11r with no answering test yet: an inverted
-  `scan_en` at the test input of `u_keystream.u_tag_clock_gate`, and
-  `state_q == SEG_WRITE` held at 1 in the logic of
-  `u_segmenter.desc_beats_q`.
+- Two mutants survive in the release run SR11r, where only the design's
+  own bench counts: an inverted `scan_en` at the test input of
+  `u_keystream.u_tag_clock_gate`, and `state_q == SEG_WRITE` held at 1 in
+  the logic of `u_segmenter.desc_beats_q`. Neither changes a port, and the
+  idle checks of the second bench answer them ([runs/mutants.rst](runs/mutants.rst)).
+  With that bench, SR12 and SR13 caught 30 of 30 and 20 of 20, the first
+  mutant among them; the second was not drawn there, and in a netlist run
+  the descriptor check finds no segmenter to bind to.
 - The margins are thin: setup +15.8 ps at SS after the leakage swaps (1.1:
   +11.4 ps), hold +3.4 ps at FF, and the clock-tree stage's estimate of the
   latest sink at SS (347.1 ps) is 2.9 ps under the 350 ps bar; the routed
   reading is 329.0 ps.
 - The cause of the ECO route's DRT-1231 stops (T14) is not known; the 1.2
   ECO route is seeded with the nets of those stops.
-- `make signoff` has not been run as one command for 1.2.
 - CI takes about 27 minutes, against an aim of 20.
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
@@ -201,7 +207,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `ec87713` with an empty HOME it passed in 27 min 9 s, while T16's clock tree and global route ran beside it at 12 threads, and its 1.2 synthesis netlist and global placement database were bit for bit T14's (earlier: 31 min 56 s at `eedb933`, beside T13's clock tree and routes). Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
-| `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Not run as one command for 1.2; T17 ran its parts one by one |
+| `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Run T18 ran it on T17's build folder in a fresh clone (no stage ran again): SIGNOFF PASS and every own check passed in 52 min 32 s. The flow itself ran from an empty build folder in T17, in parts |
 | `make earlier-inputs` | fails if any input of the 1.0 and 1.1 builds differs from `568f403`, where T12 built both: every file that their stage stamps hash, read from make's rule database, every file of 1.1's copied tree, and the patch |
 | `make signoff-earlier` | releases 1.0 and 1.1 as their closing run T12 built them (T12 called it `make signoff`): the 1.0 flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
 | `make finish` | the flow to the filled, routed database and its GDS in `build/sopot_tse` (synthesis, floorplan, scan, placement, clock tree, global and detailed route, ECO, fill) |
@@ -213,11 +219,11 @@ and the `cryptography` package. The ASAP7 platform is read from
 | `make ack-views` | the 1.1 hand-off views, into `build/sopot_tse_ack/views` |
 | `make ack-own-checks` | the own checks on the 1.1 database and the patched RTL |
 | `make ack-picture` | the 1.1 block with the ECO's cells marked |
-| `make ack-signoff-function` | `signoff` on lock, design and bench of the 1.1 configuration (part of `make ci`) |
+| `make ack-signoff-function` | `signoff` on lock, design and bench of the 1.1 configuration. Not in `make ci`, which reads the same tree and bench through 1.2's configuration |
 | `make lp-finish` | release 1.2 in `build/sopot_tse_lp`: gated synthesis of 1.1's patched tree, 1.0's floorplan and scan swap, global placement with 1.1's pins, placement, clock tree with the chains cut again by leaf, global and detailed route, 1.0's timing ECO, threshold-voltage swaps for leakage, fill and GDS. `make lp-gpl`, `lp-cts` and the other `lp-` stage targets stop earlier |
 | `make lp-views`, `make lp-own-checks`, `make lp-picture` | the 1.2 hand-off views, the own checks on the 1.2 database (1.0's, plus the leakage at SS against 1.321 mW and a scan shift with one gate's test input cut, which must fail), and the block with its clock gates marked |
 | `make lp-breakdown` | the power breakdown of 1.1 that set 1.2's goal, from T12's 1.1 database and sign-off run |
-| `make lp-signoff-function` | validates the 1.2 configuration and runs `signoff` on its lock, design and bench (part of `make ci`) |
+| `make lp-signoff-function`, `make lp-signoff-coverage`, `make lp-signoff-mutants` | validate the 1.1 and 1.2 configurations and run `signoff` on 1.2's lock, design and bench, on its coverage and on its mutants, each with the second bench where the check counts it (part of `make ci`) |
 | `make vectors` | regenerates the bench vectors in `tests/cases/bench` from the model |
 
 `build/` is a scratch folder and is never committed. A flow stage reruns
