@@ -79,6 +79,30 @@ SR11r (``state_q == SEG_WRITE`` held at 1) was not drawn. In the release
 run SR11r only the design's own bench counts, and there both survive; that
 bench is the locked one.
 
+CI at 0d010de
+-------------
+
+``0d010de`` moves CI's coverage and mutants from 1.0's configuration to
+1.2's and drops 1.1's lock, design and bench run, which read the same tree
+and bench as 1.2's. ``.ci/run`` in a clean clone of it, with an empty HOME
+and nothing else running, passed in 21 min 29 s.
+
+======================================== ======== =====================
+Part                                     Ended    Took
+======================================== ======== =====================
+1.2 synthesis                            05:14:12 2 min 26 s
+floorplan and scan                       05:17:51 3 min 39 s
+global placement                         05:31:19 13 min 28 s
+floorplan check and ``signoff --early``  05:33:12 1 min 53 s
+function checks (1.2 mutants 1,015 s,    05:28:47 17 min
+coverage 833 s, 1.2 bench 398 s, 1.0
+bench 223 s)
+======================================== ======== =====================
+
+The synthesis netlist and the global placement database were bit for bit
+T17's, which ran at 12 threads against CI's 8, and T17's global placement
+took 13 min 44 s. The flow bounds CI, and more threads do not shorten it.
+
 Not run
 -------
 

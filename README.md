@@ -189,7 +189,10 @@ Open points of 1.2, each written down in its run record:
   reading is 329.0 ps.
 - The cause of the ECO route's DRT-1231 stops (T14) is not known; the 1.2
   ECO route is seeded with the nets of those stops.
-- CI takes about 27 minutes, against an aim of 20.
+- CI takes 21 min 29 s on an idle machine (measured at `0d010de`, in the
+  record of T18), against an aim of 20. The flow through global placement
+  is the longest part, and its global placement takes about 13.5 minutes at
+  8 threads and at 12.
 
 The RTL is frozen at the commit named in [runs/runs.rst](runs/runs.rst).
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -206,7 +209,7 @@ and the `cryptography` package. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench, on coverage and on mutants as three runs side by side, the same lock, design and bench checks for releases 1.1 and 1.2 on the patched tree, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `ec87713` with an empty HOME it passed in 27 min 9 s, while T16's clock tree and global route ran beside it at 12 threads, and its 1.2 synthesis netlist and global placement database were bit for bit T14's (earlier: 31 min 56 s at `eedb933`, beside T13's clock tree and routes). Before 1.2 joined it, CI took 25 min 54 s in a clean clone of `16e613f`, against an aim of 20 |
+| `make ci` | the test command (what `.ci/run` calls): model tests, own-check tests, the four-state reset simulation, `signoff` on lock, design and bench of 1.0 and of 1.2 (whose patched tree and bench 1.1 shares, so 1.1's configuration is only validated), on 1.2's coverage and on its mutants, each a run of its own side by side, and beside them release 1.2's flow through global placement, its floorplan check and `signoff --early`. 1.0's flow is no longer in CI, because both flows would take it past 30 minutes. In a clean clone of `0d010de` with an empty HOME and nothing else running, it passed in 21 min 29 s: the function checks ended after 17 min (1.2's mutants 1,015 s, coverage 833 s), and the flow after 21 min (synthesis 2 min 26 s, floorplan and scan 3 min 39 s, global placement 13 min 28 s, checks 1 min 53 s). Its synthesis netlist and global placement database were bit for bit T17's, which ran at 12 threads against CI's 8. Earlier: 27 min 9 s at `ec87713` beside T16's clock tree and global route, and 25 min 54 s at `16e613f` before 1.2 joined it |
 | `make signoff` | the newest release, 1.2: first `make earlier-inputs`, then its flow from synthesis to GDS in `build/sopot_tse_lp`, its views, `signoff run signoff/sopot_tse_lp.toml` and `make lp-own-checks`, side by side. Run T18 ran it on T17's build folder in a fresh clone (no stage ran again): SIGNOFF PASS and every own check passed in 52 min 32 s. The flow itself ran from an empty build folder in T17, in parts |
 | `make earlier-inputs` | fails if any input of the 1.0 and 1.1 builds differs from `568f403`, where T12 built both: every file that their stage stamps hash, read from make's rule database, every file of 1.1's copied tree, and the patch |
 | `make signoff-earlier` | releases 1.0 and 1.1 as their closing run T12 built them (T12 called it `make signoff`): the 1.0 flow from synthesis to GDS, the hand-off views, then the 1.1 ECO and its views, `signoff run` on both configurations and every own check of both. The ECO's synthesis runs beside the 1.0 flow and its graft and route beside the 1.0 fill and views; the two sign-off runs (`SIGNOFF_JOBS=7` cores each) and the two sets of own checks wait for the ECO's detailed route, for memory, and then run side by side; 5 h 33 min in run T12 |
