@@ -199,3 +199,6 @@ database (T18), so the second bench counted. Both caught 30 of 30 and 20 of
 20, with three and one drawn mutants proven equivalent. Mutant 7 was caught
 by the gate check in the second bench's ``+test=stalls +seed=1`` run. The
 descriptor mutant was not drawn in either run.
+
+The release run SR14r at ``2a7c7a3`` (design's bench alone) caught 29 of 30
+and 20 of 20, with survivor 7 again and the descriptor mutant not drawn.

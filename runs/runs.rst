@@ -143,6 +143,8 @@ SR12  d7e1b12   T17 final  PASS: 31 checks passed, figures SR11's, mutants 30 of
                            with the second bench; own checks failed (a check's own build); T18a
 SR13  ac2adfa   T17 final  PASS: 31 checks passed, figures SR11's; every own check passed; one
                            ``make signoff`` in 52 min 32 s (T18b)
+SR14r 2a7c7a3   T17 final  PASS with --release: 31 checks passed, figures SR11r's, mutants 29 of 30
+                           (survivor 7) and 20 of 20; 35 min 31 s
 ===== ========= ========== ========================================================================
 
 Records: :doc:`t1_trial_synthesis`, :doc:`t2_first_placement`,
@@ -159,7 +161,7 @@ T13p), :doc:`t14_lp_full_pass` (release 1.2 from a clean clone, up to its
 ECO route), :doc:`t15_lp_eco_fix` (1.2's ECO fixed, its frozen abstract, SR10
 and the clock-pin slew fault), :doc:`t17_lp_closing` (T16, and T17 with
 SR11 and the release run SR11r), :doc:`t18_make_signoff` (``make signoff``
-for 1.2 on T17's build, with SR12 and SR13).
+for 1.2 on T17's build, with SR12, SR13 and the release run SR14r).
 Mutant survivors and the tests that answer them: :doc:`mutants`.
 
 T7 ran T6's netlist through the flow of ``f1ddf22`` and the ECO stage of

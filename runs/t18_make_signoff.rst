@@ -103,12 +103,23 @@ The synthesis netlist and the global placement database were bit for bit
 T17's, which ran at 12 threads against CI's 8, and T17's global placement
 took 13 min 44 s. The flow bounds CI, and more threads do not shorten it.
 
+Release run at 2a7c7a3
+----------------------
+
+SR14r is ``signoff run signoff/sopot_tse_lp.toml --release -j 12`` on T17's
+final database at ``2a7c7a3``, in the same clone with the locked limits
+beside it. It printed SIGNOFF PASS with 31 checks passed in 35 min 31 s, with
+SR11r's figures (record 18 of 18). Its mutants check counted the design's
+bench alone, caught 29 of 30 over all modules and 20 of 20 in control logic,
+and named survivor 7 (``scan_en`` inverted at the tag gate's ``SE``), the
+same as SR11r. The descriptor mutant was not drawn. The excerpt is
+``runs/sr14r_release.txt``.
+
 Not run
 -------
 
-- No ``--release`` run at ``ac2adfa``. Release 1.2 stays SR11r at
-  ``d3212fc``; the commits since then change documents, records, make's
-  dependency rules, a check's build folder and CI, and no stage input.
+- No ``--release`` run at ``ac2adfa``; SR14r ran at ``2a7c7a3``, whose
+  changes since ``ac2adfa`` are records, documents and CI.
 - ``make signoff-earlier`` (1.0 and 1.1) was not run; ``make
   earlier-inputs`` passed in both attempts (135 files, none differs from
   ``568f403``).

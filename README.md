@@ -118,7 +118,10 @@ T17's build folder. No stage ran again, its sign-off run SR13 printed SIGNOFF
 PASS with 31 checks passed and SR11's figures, and every own check passed,
 in 52 minutes ([runs/t18_make_signoff.rst](runs/t18_make_signoff.rst)). The
 commits after `d3212fc` change records, documents, make's dependency rules,
-an own check's build folder and CI, and no stage input.
+an own check's build folder and CI, and no stage input. The release run
+SR14r at `2a7c7a3`, on the same database with the locked limits beside it,
+again printed SIGNOFF PASS with 31 checks passed and SR11r's figures, in
+36 minutes ([runs/sr14r_release.txt](runs/sr14r_release.txt)).
 
 ![Release 1.2 with its clock gates](runs/lp_routed.png)
 
@@ -175,8 +178,9 @@ release run SR11r (12 jobs) and `make lp-own-checks`.
 
 Open points of 1.2, each written down in its run record:
 
-- Two mutants survive in the release run SR11r, where only the design's
-  own bench counts: an inverted `scan_en` at the test input of
+- Two mutants survive in the release run SR11r (SR14r named only the
+  first, and did not draw the second), where only the design's own bench
+  counts: an inverted `scan_en` at the test input of
   `u_keystream.u_tag_clock_gate`, and `state_q == SEG_WRITE` held at 1 in
   the logic of `u_segmenter.desc_beats_q`. Neither changes a port, and the
   idle checks of the second bench answer them ([runs/mutants.rst](runs/mutants.rst)).
