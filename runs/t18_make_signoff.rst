@@ -2,7 +2,7 @@ T18: make signoff as one command for release 1.2
 =================================================
 
 T18 ran ``make signoff THREADS=4 SIGNOFF_JOBS=9`` in a fresh clone whose
-build folder was T17's, kept from the last session. No stage ran again:
+build folder was T17's, kept on the machine. No stage ran again:
 the flow's stamps matched, so the command ran ``make earlier-inputs``, then
 ``signoff run signoff/sopot_tse_lp.toml`` on T17's final database beside
 ``make lp-own-checks``. It ran twice, because the first attempt's own checks
